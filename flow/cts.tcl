@@ -9,6 +9,9 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASA
 set_routing_layers -signal M2-M7 -clock M2-M7
 read_sdc constraints/func.sdc
 
+# repair once cloned the emu_clk scan mux, which put the clock on a data net with 740 ps of slew
+set_dont_touch [get_cells -hierarchical *_clock_mux/*]
+
 # clock wires are routed on M5 and above, so they are estimated there rather than at the platform's mean
 set_wire_rc -clock -layer M5
 
@@ -150,7 +153,8 @@ repair_timing -setup -setup_margin 5 -max_passes 100 -max_iterations 1000
 
 # the platform's *xp* pattern also bars the HB delay cells, which give hold repair the most delay for their area
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-repair_timing -hold -hold_margin 10 -max_iterations 2000
+# setup reads about 50 ps worse at global route than here, so hold buffers keep that much setup slack clear
+repair_timing -hold -hold_margin 10 -setup_margin 50 -max_iterations 2000
 unset_path_exceptions -to [get_ports tx_lane*]
 global_connect
 detailed_placement

@@ -10,6 +10,13 @@ FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_
 ORFS_MAKE   := $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
                WORK_HOME=$(CURDIR)/$(ORFS_OUT) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(FLOW_DONT_USE)"
 
+# a stage reruns when the content of its inputs changes, not their dates, so each stamp is rewritten only when its sums change
+define content_stamp
+	@mkdir -p $(@D)
+	@md5sum $(filter-out FORCE,$^) > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 MDM_RTL     ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 export MDM_RTL
 
@@ -20,7 +27,10 @@ floorplan: $(FLOW_OUT)/2_floorplan.odb
 pdn: $(FLOW_OUT)/3_pdn.odb
 place: $(FLOW_OUT)/4_place.odb
 
-$(FLOW_OUT)/1_synth.v: $(MDM_RTL) constraints/func.sdc flow/config.mk flow/flow.mk
+$(FLOW_OUT)/stamps/synth: $(MDM_RTL) constraints/func.sdc flow/config.mk FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/1_synth.v: $(FLOW_OUT)/stamps/synth
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
 	rm -f $(ORFS_RESULT)/1_*
 	$(ORFS_MAKE) do-yosys-canonicalize
@@ -29,10 +39,16 @@ $(FLOW_OUT)/1_synth.v: $(MDM_RTL) constraints/func.sdc flow/config.mk flow/flow.
 	DESIGN_FILE=$@ $(OPENROAD) scripts/count_cells.tcl > $(FLOW_OUT)/reports/cells_synth.txt 2>&1 || (cat $(FLOW_OUT)/reports/cells_synth.txt; false)
 	cat $(FLOW_OUT)/reports/cells_synth.txt
 
-$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/1_synth.v flow/setup.tcl flow/floorplan.tcl
+$(FLOW_OUT)/stamps/floorplan: $(FLOW_OUT)/1_synth.v flow/setup.tcl flow/floorplan.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/2_floorplan.odb: $(FLOW_OUT)/stamps/floorplan
 	$(OPENROAD) flow/floorplan.tcl > $(FLOW_OUT)/logs/2_floorplan.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/2_floorplan.log; false)
 
-$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl
+$(FLOW_OUT)/stamps/pdn: $(FLOW_OUT)/2_floorplan.odb flow/pdn.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/3_pdn.odb: $(FLOW_OUT)/stamps/pdn
 	$(OPENROAD) flow/pdn.tcl > $(FLOW_OUT)/logs/3_pdn.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/3_pdn.log; false)
 
 # drop on the floorplan grid with macro power alone, run before the outline is frozen
@@ -40,7 +56,10 @@ ir-floorplan: $(FLOW_OUT)/3_pdn.odb flow/ir_floorplan.tcl
 	$(OPENROAD) flow/ir_floorplan.tcl > $(FLOW_OUT)/logs/3_ir_floorplan.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/3_ir_floorplan.log; false)
 	grep "early drop" $(FLOW_OUT)/logs/3_ir_floorplan.log
 
-$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl $(wildcard constraints/*.sdc constraints/*/*.sdc)
+$(FLOW_OUT)/stamps/place: $(FLOW_OUT)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/report_timing.tcl $(wildcard constraints/*.sdc constraints/*/*.sdc) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/stamps/place
 	$(OPENROAD) flow/place.tcl > $(FLOW_OUT)/logs/4_place.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/4_place.log; false)
 	@! grep -E '^\[WARNING STA-03[0-9]+\] .* not found' $(FLOW_OUT)/logs/4_place.log || (echo 'a constraint matches nothing'; false)
 	DESIGN_FILE=$@ $(OPENROAD) scripts/count_cells.tcl > $(FLOW_OUT)/reports/cells_place.txt 2>&1 || (cat $(FLOW_OUT)/reports/cells_place.txt; false)
@@ -54,7 +73,10 @@ check-floorplan: $(FLOW_OUT)/4_place.odb
 
 scan: $(FLOW_OUT)/4_scan.odb
 
-$(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/4_place.odb flow/scan_stitch.tcl
+$(FLOW_OUT)/stamps/scan: $(FLOW_OUT)/4_place.odb flow/scan_stitch.tcl FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/4_scan.odb: $(FLOW_OUT)/stamps/scan
 	$(OPENROAD) flow/scan_stitch.tcl > $(FLOW_OUT)/logs/4_scan.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/4_scan.log; false)
 	grep '^scan chain' $(FLOW_OUT)/logs/4_scan.log
 
@@ -71,19 +93,14 @@ LAYOUT_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(A
                $(foreach name,fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64,$(ASAP7_DIR)/lef/$(name).lef)
 CELL_GDS    := $(foreach vt,L R SL,$(ASAP7_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 
-.PHONY: cts route final gds FORCE
+.PHONY: cts grt route final gds FORCE
 
 cts: $(FLOW_OUT)/5_cts.odb
+grt: $(FLOW_OUT)/5_grt.odb
 route: $(FLOW_OUT)/6_route.odb
 final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
-# a stage reruns when the content of its inputs changes, not their dates, so each stamp is rewritten only when its sums change
-define content_stamp
-	@mkdir -p $(@D)
-	@md5sum $(filter-out FORCE,$^) > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
 
 $(FLOW_OUT)/stamps/cts: $(CTS_INPUT) flow/setup.tcl flow/cts.tcl flow/cts_shift.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
@@ -95,12 +112,20 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/stamps/cts
 	$(OPENROAD) flow/cts_shift.tcl > $(FLOW_OUT)/logs/5_cts_shift.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/5_cts_shift.log; false)
 	@grep -A4 '^clock ' $(FLOW_OUT)/reports/cts_shift_timing.txt
 
-$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/route.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+# global route and repair, which stops the flow unless the route has no overflow and timing is nearly met
+$(FLOW_OUT)/stamps/grt: $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/grt.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/stamps/grt
+	$(OPENROAD) flow/grt.tcl > $(FLOW_OUT)/logs/5_grt.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/5_grt.log; false)
+	@grep -E '^global route' $(FLOW_OUT)/logs/5_grt.log
+
+$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/5_grt.odb flow/setup.tcl flow/route.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/stamps/route
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/logs/6_route.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_route.log; false)
-	@grep -E '^(global|detailed) route' $(FLOW_OUT)/logs/6_route.log
+	@grep -E '^detailed route' $(FLOW_OUT)/logs/6_route.log
 
 $(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/final.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)

@@ -1,64 +1,8 @@
 source flow/setup.tcl
 set out $::env(FLOW_OUT)
 
-read_db $out/5_cts.odb
+read_db $out/5_grt.odb
 source $platform/setRC.tcl
-set block [ord::get_db_block]
-
-set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
-set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-set ::clock_tree_built 1
-read_sdc constraints/func.sdc
-
-# global route, signals up to M7 and clocks from M4
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
-global_route -congestion_iterations 10 -congestion_report_file $out/reports/congestion.rpt -allow_congestion -verbose
-
-estimate_parasitics -global_routing
-
-# repair on global route parasitics, with the lanes left out as at placement
-set_false_path -to [get_ports tx_lane*]
-global_route -start_incremental
-repair_design
-repair_timing -setup -setup_margin 5 -max_passes 50 -max_iterations 500
-repair_timing -hold -hold_margin 10 -max_iterations 500
-detailed_placement
-global_route -end_incremental -congestion_report_file $out/reports/congestion_repair.rpt -allow_congestion
-unset_path_exceptions -to [get_ports tx_lane*]
-global_connect
-
-write_db $out/5_grt.odb
-
-# figures and guides come from a fresh route, because after the incremental one some hold paths read 60 ps apart from it
-global_route -congestion_iterations 10 -congestion_report_file $out/reports/congestion_final.rpt -allow_congestion
-estimate_parasitics -global_routing
-set stage grt
-source flow/report_stage.tcl
-
-# detailed routing starts only on a global route without overflow and with timing nearly met
-set overflow 0
-foreach report {congestion.rpt congestion_repair.rpt congestion_final.rpt} {
-  if {[file exists $out/reports/$report]} {
-    set overflow [expr {$overflow + [llength [regexp -all -inline {violation type} [exec cat $out/reports/$report]]]}]
-  }
-}
-# tx_fclk is judged with one corner loaded, since two corners in one session mix its latency
-set setup_slack 0.0
-dict for {name figures} [slack_by_clock max slow] {
-  if {$name eq "tx_fclk"} continue
-  set setup_slack [expr {min($setup_slack, [lindex $figures 0])}]
-}
-set hold_slack 0.0
-dict for {name figures} [slack_by_clock min fast] {
-  if {$name eq "tx_fclk"} continue
-  set hold_slack [expr {min($hold_slack, [lindex $figures 0])}]
-}
-puts [format "global route: %d overflow markers, worst setup %.1f ps, worst hold %.1f ps" $overflow $setup_slack $hold_slack]
-if {$overflow > 0 || $setup_slack < -47.0 || $hold_slack < -20.0} {
-  error "global route not ready for detailed routing, see $out/reports/congestion.rpt and $out/reports/grt_timing.txt"
-}
 
 detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
 
