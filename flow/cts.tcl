@@ -9,9 +9,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASA
 set_routing_layers -signal M2-M7 -clock M2-M7
 read_sdc constraints/func.sdc
 
-# repair once cloned the emu_clk scan mux, which put the clock on a data net with 740 ps of slew
-set_dont_touch [get_cells -hierarchical *_clock_mux/*]
-
 # clock wires are routed on M5 and above, so they are estimated there rather than at the platform's mean
 set_wire_rc -clock -layer M5
 
@@ -62,6 +59,9 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set_wire_rc -clock -layer M5
 estimate_parasitics -placement
+
+# repair once cloned the emu_clk scan mux, which put the clock on a data net with 740 ps of slew
+set_dont_touch [get_cells -hierarchical *_clock_mux/*]
 
 # mean register arrival on core_clk at the slow corner
 set total 0.0
