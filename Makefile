@@ -1,5 +1,7 @@
+SHELL         := /bin/bash
 SIGNOFF_CORES ?= 8
 CONFIG        := signoff/mdm.toml
+SIGNOFF       = signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES)
 
 .PHONY: all bench function mutants coverage model early ci signoff clean
 
@@ -10,27 +12,40 @@ include scripts/checks.mk
 
 # function checks on the rtl
 bench:
-	signoff run $(CONFIG) --only lock,design,bench -j $(SIGNOFF_CORES) --out build/signoff/bench
+	$(SIGNOFF) --only lock,design,bench --out build/signoff/bench
 
 # bench and mutants in one run, as ci has them
 function:
-	signoff run $(CONFIG) --only lock,design,bench,mutants -j $(SIGNOFF_CORES) --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,mutants --out build/signoff/function
 
 mutants:
-	signoff run $(CONFIG) --only mutants -j $(SIGNOFF_CORES) --out build/signoff/mutants
+	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
 coverage:
-	signoff run $(CONFIG) --only coverage -j $(SIGNOFF_CORES) --out build/signoff/coverage
+	$(SIGNOFF) --only coverage --out build/signoff/coverage
 
 # protocol models, outside ci
 model:
 	$(MAKE) -C model/murphi
 
-# constraints and taps on the placed database
-early: $(FLOW_OUT)/4_place.odb
-	signoff run $(CONFIG) --early $(FLOW_OUT)/4_place.odb -j $(SIGNOFF_CORES) --out build/signoff/early
+# constraints and taps on the placed and stitched database
+early: $(FLOW_OUT)/4_scan.odb
+	$(SIGNOFF) --early $(FLOW_OUT)/4_scan.odb --out build/signoff/early
 
-ci: function place check-floorplan early
+ci: function coverage place check-floorplan early
+
+# every result from the committed files, the own checks on the routed layout and the whole sign-off run.
+# every part runs even when an earlier one fails, and the target fails if any did
+signoff: gds
+	@mkdir -p build/signoff
+	status=0; \
+	for check in check-scan check-clocks check-reset; do \
+	  $(MAKE) --no-print-directory $$check 2>&1 | tee build/signoff/$$check.log; \
+	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
+	done; \
+	$(SIGNOFF) --out build/signoff/mdm 2>&1 | tee build/signoff/signoff.log; \
+	grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff/signoff.log || status=1; \
+	exit $$status
 
 clean:
 	rm -rf build/flow build/signoff
