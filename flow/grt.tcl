@@ -15,7 +15,8 @@ read_sdc constraints/func.sdc
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # the tree stage marks the scan clock muxes dont_touch, which stops repair_design on their input nets (RSZ-3006),
-# so the mark is lifted here and gate cloning, which once cloned a mux, is left out instead
+# so the mark is lifted here and gate cloning, which once cloned a mux, is left out instead. buffer removal during
+# incremental routing wrapped an edge's usage to 65535 (GRT-0229), so repair only adds and resizes
 unset_dont_touch [get_cells -hierarchical *_clock_mux/*]
 
 # two rounds of repair, each on a fresh route, because a route after incremental repair moves long nets by tens of
@@ -26,7 +27,7 @@ foreach round {1 2} {
   set_false_path -to [get_ports tx_lane*]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10
-  repair_timing -setup -setup_margin 5 -skip_gate_cloning -max_passes 50 -max_iterations 500
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -max_passes 50 -max_iterations 500
   repair_timing -hold -hold_margin 5 -setup_margin 5 -skip_gate_cloning -max_iterations 500
   detailed_placement
   global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_$round.rpt -allow_congestion
