@@ -1,18 +1,19 @@
 CHECKS_OUT    ?= build/checks
-CHECK_THREADS ?= 2
+CHECK_THREADS ?= 3
 KIT_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 MDM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
 .PHONY: check-clocks check-reset
 
-# clock tree targets on the newest clock tree database, one session a corner and mode
-CLOCK_DB ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/5_cts.odb))
+# clock and cell targets on the routed database, one session for each corner and mode
+CLOCK_DB   ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_route.odb))
+CLOCK_SPEF ?= $(wildcard $(FLOW_OUT)/6_final.spef)
 
 check-clocks:
 	@mkdir -p $(CHECKS_OUT)/clocks
-	@test -n "$(CLOCK_DB)" || (echo "no clock tree database in $(FLOW_OUT)"; false)
-	CLOCK_DB=$(CLOCK_DB) CHECKS_OUT=$(CHECKS_OUT)/clocks CHECK_THREADS=$(CHECK_THREADS) scripts/clock_report.sh
+	@test -n "$(CLOCK_DB)" || (echo "no routed database in $(FLOW_OUT)"; false)
+	CLOCK_DB=$(CLOCK_DB) CLOCK_SPEF=$(CLOCK_SPEF) CHECKS_OUT=$(CHECKS_OUT)/clocks CHECK_THREADS=$(CHECK_THREADS) scripts/clock_report.sh
 
 # four-state reset simulation, kit cells read as libraries so that only the wrapped cells are taken
 check-reset:
