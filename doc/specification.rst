@@ -127,8 +127,33 @@ Core outline
 ~~~~~~~~~~~~
 
 The core is a rectangle whose width is 1.6 times its height, sized at 52% utilization with macros counted. The
-estimate below gives about 289 um by 180 um. The outline is recomputed from the cell area of the first synthesis
-and is frozen at RTL freeze. The hold and delay buffers of the cell estimate add about 2 um to the height.
+estimate below gave about 289 um by 180 um before the RTL was written. The floorplan script derives the outline
+from the area of the synthesized cells and macros, rounded to whole rows (0.270 um) and sites (0.054 um), and
+places it with a 2.16 um margin on every side.
+
+The RTL is frozen at commit 384a897, so the outline is frozen with it. The frozen netlist has 29,676 um² of cells
+and macros, which gives the outline below.
+
+.. list-table:: Frozen outline
+   :header-rows: 1
+
+   * - Item
+     - Value
+   * - cell and macro area of the frozen netlist
+     - 29,676 um²
+   * - core area at 52% utilization, 29,676 / 0.52
+     - 57,069 um²
+   * - core height, sqrt(57,069 / 1.6) to whole rows
+     - 188.730 um (699 rows)
+   * - core width, 1.6 x 188.730 to whole sites
+     - 301.968 um
+   * - core area
+     - 56,990 um²
+   * - die, core plus 2 x 2.16 um each way
+     - 306.288 um x 193.050 um, 59,129 um²
+
+Later RTL changes need a reason from a report, a review or a failing test, given in the commit, and a change in
+cell area moves the outline only by a new freeze.
 
 .. list-table:: Core area (estimate)
    :header-rows: 1

@@ -1,0 +1,42 @@
+r07: the frozen RTL through the clock trees
+===========================================
+
+The frozen RTL (commit 384a897) run through the flow of commits 34bde5c to 0add98c, from synthesis to the clock
+trees, with placement and the clock trees on the constraints of 34bde5c. Later constraint changes (5655263)
+touch only the func-mode scan ports and scan links.
+
+.. image:: r07_frozen/placed.png
+   :width: 480
+
+Synthesis gives 79,951 cells, placement 83,747 with 30.7% SLVT, and placed core_clk setup is +11.9 ps after
+repair. The outline is the one derived in the specification (core 301.968 um by 188.730 um, 52.07% of the core
+taken by cells and macros). Scan stitching gives 16 chains of 1,222 or 1,223 flops with 4 lockup latches.
+
+After the clock trees and repair (89,477 cells, 29.1% SLVT, 2,325 hold buffers):
+
+.. include:: r07_frozen/cts_timing.txt
+   :literal:
+
+Setup is met at the slow corner on every clock but ``tx_fclk``, which is not judged with both corners loaded.
+Hold repair after the tree now keeps 50 ps of setup slack clear, because setup read about 50 ps worse at global
+route than after the tree in r06, and 172 core_clk endpoints are left 29 ps short at the fast corner for the
+repair at global route. In shift mode only the port paths fail, against the placeholder budgets that
+``signoff/pending`` lists.
+
+Clock arrivals at the slow corner, from the tree report:
+
+.. include:: r07_frozen/cts_clocks.txt
+   :literal:
+
+The insertion is over every target, as in r06. Reading the clock paths of r06 and of trial trees on this
+database gave three causes. The scan clock muxes, placed beside their pins before the tree, end up near the
+middle of the core after it, so each clock port drives 16 to 19 fF of wire and the mux takes 45 to 79 ps. The
+tree builder delays the ungated core_clk registers by six or seven balancing buffers (130 to 180 ps) to match
+the 272 gated branches. And a BUFx24 LVT stage costs about 25 ps even lightly loaded, over five levels. A trial
+with SLVT muxes, gates and tree buffers and own lane trunks for rx_clk and tx_clk cut rx_clk to 234 ps mean and
+tx_clk to 144 ps, but left core_clk at 425 ps mean with 189 ps spread and failed hold at the fast corner, so it
+was not taken into the flow.
+
+Global routing stopped twice on tool errors during repair. repair_design could not buffer the input net of a
+dont_touch scan mux (RSZ-3006), and buffer removal under incremental routing wrapped an edge's usage to 65535
+(GRT-0229). The stage now lifts the dont_touch, skips gate cloning and leaves buffer removal out.
