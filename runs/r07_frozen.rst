@@ -40,3 +40,12 @@ was not taken into the flow.
 Global routing stopped twice on tool errors during repair. repair_design could not buffer the input net of a
 dont_touch scan mux (RSZ-3006), and buffer removal under incremental routing wrapped an edge's usage to 65535
 (GRT-0229). The stage now lifts the dont_touch, skips gate cloning and leaves buffer removal out.
+
+The own clock and cell checks (``make check-clocks``) on the database after the tree, with placement
+parasitics and the derated late arrivals, at the slow corner in func mode. Each RX lane counts its 17 rising and
+17 falling capture flops together, and the falling-edge flops are clocked about 30 ps after the rising ones,
+which is most of each lane's spread. Part of the TX skew is in the output cell, where a bit that changes against
+the clock's edge goes through the inverted select path while ``tx_fclk`` always takes the direct one.
+
+.. include:: r07_frozen/clock_checks.txt
+   :literal:

@@ -33,11 +33,11 @@ on the kit's typical-only SRAM views and on estimated wire parasitics, and are e
 | hold after the clock tree, fast | 0 ps | -29.0 ps (172 endpoints, left to global route) | r07, 384a897 |
 | core_clk setup at global route, slow | 0 ps | -101.8 ps | r06, 3bbbc14 |
 | global routing overflow | 0 | 0 after repair, 2 markers on a fresh route | r06, 3bbbc14 |
-| rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 5.1 to 9.4 ps a lane over the 17 falling-edge flops, 13.4 ps over all (tree report) | r07, 384a897 |
+| rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 36 to 48 ps a lane over both edges (own check), 5.1 to 9.4 ps over the 17 falling-edge flops (tree report); 56.0 ps over all lanes (own check) | r07, 384a897 |
 | rx_clk insertion | 180 ps | 269 ps mean | r07, 384a897 |
 | tx_clk insertion | 250 ps | 265 ps max | r07, 384a897 |
 | core_clk skew and insertion | 80 ps, 350 ps | 146 ps, 529 ps mean | r07, 384a897 |
-| TX data-to-tx_fclk skew at the pins | 60 ps | 120 to 204 ps at the slow corner on the global route of r06 (own check) | r06, 3bbbc14 |
+| TX data-to-tx_fclk skew at the pins | 60 ps | 114 to 241 ps at the slow corner after the tree, placement parasitics (own check) | r07, 384a897 |
 | scan chains | 16, balanced | 16 chains of 1,222 or 1,223 flops, 4 lockup latches | r07, 384a897 |
 
 ## Tools
