@@ -11,6 +11,8 @@ unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 
+file delete {*}[glob -nocomplain $out/reports/congestion_*.rpt]
+
 # global route, signals up to M7 and clocks from M4
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
@@ -42,12 +44,12 @@ estimate_parasitics -global_routing
 set stage grt
 source flow/report_stage.tcl
 
-# detailed routing starts only on a global route without overflow and with timing nearly met
+# detailed routing starts only on a global route without overflow and with timing nearly met. it follows the
+# route after the last repair, whose report the router writes only when that route overflows
 set overflow 0
-foreach report {congestion_2.rpt congestion_repair_2.rpt} {
-  if {[file exists $out/reports/$report]} {
-    set overflow [expr {$overflow + [llength [regexp -all -inline {violation type} [exec cat $out/reports/$report]]]}]
-  }
+set report $out/reports/congestion_repair_2.rpt
+if {[file exists $report]} {
+  set overflow [llength [regexp -all -inline {violation type} [exec cat $report]]]
 }
 # tx_fclk is judged with one corner loaded, since two corners in one session mix its latency
 set setup_slack 0.0
@@ -62,5 +64,5 @@ dict for {name figures} [slack_by_clock min fast] {
 }
 puts [format "global route: %d overflow markers, worst setup %.1f ps, worst hold %.1f ps" $overflow $setup_slack $hold_slack]
 if {$overflow > 0 || $setup_slack < -47.0 || $hold_slack < -20.0} {
-  error "global route not ready for detailed routing, see $out/reports/congestion_2.rpt and $out/reports/grt_timing.txt"
+  error "global route not ready for detailed routing, see $out/reports/congestion_repair_2.rpt and $out/reports/grt_timing.txt"
 }
