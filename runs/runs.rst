@@ -82,12 +82,12 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
 
    * - r07
      - 384a897 (frozen)
-     - clock trees
-     - 83,747 placed, 89,477 after the tree
-     - +7.5
+     - global route
+     - 83,747 placed, 91,193 after global route
+     - +0.6
      - 0
-     - -29.0 (fast)
-     - not run
+     - -2.0 (fast)
+     - 0
      - not run
      - 56,990
 
@@ -100,5 +100,5 @@ Records
 - `r04: clock trees and a first global route <r04_cts.rst>`_
 - `r05: bank gate enables from flops and a new slot selection <r05_rtl_timing.rst>`_
 - `r06: channels across the macro arrays, hold repaired by mode <r06_channels.rst>`_
-- `r07: the frozen RTL through the clock trees <r07_frozen.rst>`_
+- `r07: the frozen RTL through global routing <r07_frozen.rst>`_
 - `mutants and their survivors <mutants.rst>`_

@@ -15,8 +15,9 @@ and the review table. Run records are in [runs/](runs/runs.rst).
 
 Not signed off. The RTL is frozen at commit 384a897, with the outline derived from it in the specification
 (core 301.968 um by 188.730 um, die 306.288 um by 193.050 um). The testbench passes all eleven runs, and the flow
-of the frozen RTL runs through placement, scan stitching and the clock trees. Global routing of the frozen RTL
-has not yet finished cleanly, so the routed database, the GDS and a whole sign-off run are not done. Figures rest
+of the frozen RTL runs through placement, scan stitching, the clock trees and global routing, where core_clk
+setup is met and hold misses by 2 ps with no overflow. Detailed routing has been started on that database, but
+the routed database, the GDS and a whole sign-off run have not landed. Figures rest
 on the kit's typical-only SRAM views and on estimated wire parasitics, and are estimates.
 
 | Target | Limit | Measured | Run, commit |
@@ -31,8 +32,9 @@ on the kit's typical-only SRAM views and on estimated wire parasitics, and are e
 | placed cells (planned size corrected) | about 50,000 planned | 83,747 | r07, 384a897 |
 | core_clk setup after the clock tree, slow | 0 ps | +7.5 ps | r07, 384a897 |
 | hold after the clock tree, fast | 0 ps | -29.0 ps (172 endpoints, left to global route) | r07, 384a897 |
-| core_clk setup at global route, slow | 0 ps | -101.8 ps | r06, 3bbbc14 |
-| global routing overflow | 0 | 0 after repair, 2 markers on a fresh route | r06, 3bbbc14 |
+| core_clk setup at global route, slow | 0 ps | +0.6 ps | r07, 384a897 |
+| hold at global route, fast | 0 ps | -2.0 ps (5 rx_clk endpoints) | r07, 384a897 |
+| global routing overflow | 0 | 0 on the route after the last repair | r07, 384a897 |
 | rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 36 to 48 ps a lane over both edges (own check), 5.1 to 9.4 ps over the 17 falling-edge flops (tree report); 56.0 ps over all lanes (own check) | r07, 384a897 |
 | rx_clk insertion | 180 ps | 269 ps mean | r07, 384a897 |
 | tx_clk insertion | 250 ps | 265 ps max | r07, 384a897 |
@@ -70,10 +72,9 @@ Closed: the RTL at full size and its freeze, the testbench with its figures, mut
 protocol models, constraints for both modes on the stitched database (the early run fails only on the shift-mode
 port budgets that the limits lack), the flow through placement with placed core_clk timing met, scan stitching
 with a passing flush, clock trees with setup met at the slow corner, and the own clock and cell checks at every
-corner and mode.
+corner and mode, and global routing of the frozen RTL without overflow and with setup met (run r07).
 
-Open: hold after the tree, global routing of the frozen RTL (the first two attempts stopped on tool errors during
-repair, GRT-0229 and RSZ-3006, and the stage now leaves buffer removal out), every clock insertion, core_clk skew
+Open: hold at the fast corner (-2.0 ps on five rx_clk endpoints at global route), every clock insertion, core_clk skew
 and the TX skew at the pins (the trees need own trunks, and part of the TX skew is in the output cell's inverted
 path), detailed routing, the GDS, the hand-off views and a whole sign-off run. The shift-mode port budgets are
 missing from the locked limits, which `signoff/pending` lists with its reason. The planned 50,000 cells are
