@@ -18,7 +18,7 @@ check_placement -verbose
 set row_area 0.0
 foreach row [$block getRows] {
   set box [$row getBBox]
-  set row_area [expr {$row_area + [$box getDX] * double([$box getDY])}]
+  set row_area [expr {$row_area + [$box dx] * double([$box dy])}]
 }
 set cell_area 0.0
 foreach inst [$block getInsts] {

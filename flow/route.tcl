@@ -4,7 +4,8 @@ set out $::env(FLOW_OUT)
 read_db $out/5_grt.odb
 source $platform/setRC.tcl
 
-detailed_route -output_drc $out/reports/route_drc.rpt -bottom_routing_layer M2 -top_routing_layer M7 -verbose 1
+set_routing_layers -signal M2-M7 -clock M4-M7
+detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 
 write_db $out/6_route.odb
 
