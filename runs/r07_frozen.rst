@@ -54,8 +54,8 @@ The gate in the stage counted 6 markers from the report file of the second fresh
 no overflow, and so refused detailed routing. It now reads the route after the last repair (commit 5bf5345),
 and detailed routing of this database was started from it.
 
-The own clock and cell checks (``make check-clocks``) on the database after the tree, with placement
-parasitics and the derated late arrivals, at the slow corner in func mode. Each RX lane counts its 17 rising and
+The own clock and cell checks (``make check-clocks``) on the database after global routing, with
+global-route parasitics and the derated late arrivals, at the slow corner in func mode. Each RX lane counts its 17 rising and
 17 falling capture flops together, and the falling-edge flops are clocked about 30 ps after the rising ones,
 which is most of each lane's spread. Part of the TX skew is in the output cell, where a bit that changes against
 the clock's edge goes through the inverted select path while ``tx_fclk`` always takes the direct one.

@@ -26,7 +26,7 @@ on the kit's typical-only SRAM views and on estimated wire parasitics, and are e
 | read-hit throughput | 3.0 core cycles a line | 2.83 (3,400 cycles for 1,200 lines) | bench, RTL of 8bf8de2 |
 | line and branch coverage | 90% | passes (`signoff run --only coverage`, in CI) | CI, 5655263 |
 | core_clk setup at the slow corner, placed | about -47 ps (5% of the period) | +11.9 ps after repair | r07, 384a897 |
-| SLVT share | 32% of cells | 30.7% placed, 29.1% after the tree | r07, 384a897 |
+| SLVT share | 32% of cells | 30.7% placed, 28.8% at global route | r07, 384a897 |
 | starting utilization | 52% | 52.07% (frozen outline) | r07, 384a897 |
 | static IR drop, macros alone on the floorplan | 3% | 1.55% (estimate) | r06, 3bbbc14 |
 | placed cells (planned size corrected) | about 50,000 planned | 83,747 | r07, 384a897 |
@@ -35,11 +35,11 @@ on the kit's typical-only SRAM views and on estimated wire parasitics, and are e
 | core_clk setup at global route, slow | 0 ps | +0.6 ps | r07, 384a897 |
 | hold at global route, fast | 0 ps | -2.0 ps (5 rx_clk endpoints) | r07, 384a897 |
 | global routing overflow | 0 | 0 on the route after the last repair | r07, 384a897 |
-| rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 36 to 48 ps a lane over both edges (own check), 5.1 to 9.4 ps over the 17 falling-edge flops (tree report); 56.0 ps over all lanes (own check) | r07, 384a897 |
-| rx_clk insertion | 180 ps | 269 ps mean | r07, 384a897 |
-| tx_clk insertion | 250 ps | 265 ps max | r07, 384a897 |
-| core_clk skew and insertion | 80 ps, 350 ps | 146 ps, 529 ps mean | r07, 384a897 |
-| TX data-to-tx_fclk skew at the pins | 60 ps | 114 to 241 ps at the slow corner after the tree, placement parasitics (own check) | r07, 384a897 |
+| rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 32 to 37 ps a lane over both edges, 42.2 ps over all lanes (own check, global route); 5.1 to 9.4 ps over the 17 falling-edge flops (tree report) | r07, 384a897 |
+| rx_clk insertion | 180 ps | 269 ps mean (tree report), 308 ps max with derates (own check, global route) | r07, 384a897 |
+| tx_clk insertion | 250 ps | 265 ps max (tree report), 272 ps with derates (own check, global route) | r07, 384a897 |
+| core_clk skew and insertion | 80 ps, 350 ps | 146 ps, 529 ps mean (tree report); 122 ps, 591 ps max with derates (own check, global route) | r07, 384a897 |
+| TX data-to-tx_fclk skew at the pins | 60 ps | 117 to 235 ps at the slow corner, global-route parasitics (own check) | r07, 384a897 |
 | scan chains | 16, balanced | 16 chains of 1,222 or 1,223 flops, 4 lockup latches | r07, 384a897 |
 
 ## Tools
