@@ -1,8 +1,7 @@
-r07: the frozen RTL through global routing
-=========================================
+r07: the frozen RTL routed
+==========================
 
-The frozen RTL (commit 384a897) run through the flow of commits 34bde5c to 0add98c, from synthesis to global
-routing, with placement and the clock trees on the constraints of 34bde5c. Later constraint changes (5655263)
+The frozen RTL (commit 384a897) run through the flow of commits 34bde5c to 0add98c, from synthesis to the GDS, with placement and the clock trees on the constraints of 34bde5c. Later constraint changes (5655263)
 touch only the func-mode scan ports and scan links.
 
 .. image:: r07_frozen/placed.png
@@ -51,8 +50,19 @@ congestion report. Repair inserted 814 and then 105 buffers for slew and 21 for 
 
 core_clk setup is met at +0.6 ps, and the worst hold is -2.0 ps on five rx_clk endpoints at the fast corner.
 The gate in the stage counted 6 markers from the report file of the second fresh route, whose own summary reads
-no overflow, and so refused detailed routing. It now reads the route after the last repair (commit 5bf5345),
-and detailed routing of this database was started from it.
+no overflow, and so refused detailed routing. It now reads the route after the last repair (commit 5bf5345).
+
+Detailed routing on M2 to M7 took 20.5 minutes on 14 threads and ended with no violations. After fill, the
+flow's own extraction gives the timing below. Setup misses by 50.1 ps on one core_clk endpoint and by 14.2 ps on
+four rx_clk endpoints at the slow corner, and hold by 14.3 ps on 161 core_clk endpoints at the fast corner. These
+are for an ECO stage on the routed database. The GDS streams with the kit's cell layouts, and the macros, which
+have no layout in the kit, stay abstracts.
+
+.. image:: r07_frozen/routed.png
+   :width: 480
+
+.. include:: r07_frozen/final_timing.txt
+   :literal:
 
 The own clock and cell checks (``make check-clocks``) on the database after global routing, with
 global-route parasitics and the derated late arrivals, at the slow corner in func mode. Each RX lane counts its 17 rising and
@@ -61,4 +71,10 @@ which is most of each lane's spread. Part of the TX skew is in the output cell, 
 the clock's edge goes through the inverted select path while ``tx_fclk`` always takes the direct one.
 
 .. include:: r07_frozen/clock_checks.txt
+   :literal:
+
+The same checks on the routed database with the extracted SPEF. Each session also failed on ``emu_clk
+parasitics`` because the SPEF holds no net for ``clkbuf_1_1__f_emu_clk/Y``, which is not yet explained.
+
+.. include:: r07_frozen/clock_checks_routed.txt
    :literal:

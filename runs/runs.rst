@@ -82,13 +82,13 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
 
    * - r07
      - 384a897 (frozen)
-     - global route
-     - 83,747 placed, 91,193 after global route
-     - +0.6
+     - detailed route, GDS
+     - 83,747 placed, 91,193 routed
+     - -50.1 (+0.6 at global route)
+     - -50.1
+     - -14.3 (fast)
      - 0
-     - -2.0 (fast)
-     - 0
-     - not run
+     - 0 (router)
      - 56,990
 
 Records
@@ -100,5 +100,5 @@ Records
 - `r04: clock trees and a first global route <r04_cts.rst>`_
 - `r05: bank gate enables from flops and a new slot selection <r05_rtl_timing.rst>`_
 - `r06: channels across the macro arrays, hold repaired by mode <r06_channels.rst>`_
-- `r07: the frozen RTL through global routing <r07_frozen.rst>`_
+- `r07: the frozen RTL routed <r07_frozen.rst>`_
 - `mutants and their survivors <mutants.rst>`_
