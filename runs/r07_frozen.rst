@@ -78,3 +78,8 @@ parasitics`` because the SPEF holds no net for ``clkbuf_1_1__f_emu_clk/Y``, whic
 
 .. include:: r07_frozen/clock_checks_routed.txt
    :literal:
+
+A whole ``signoff run`` on this database was started and had not finished when the work stopped. The items
+it had judged by then, with every failed one, are in ``r07_frozen/signoff_partial.txt``. DRC, LVS, equivalence,
+gate simulation, coverage and mutants passed there. Structure, crossings, electrical, slack and IR failed, and
+the drop reads 3.31% on VDD and 4.01% on VSS against 3%.
