@@ -14,6 +14,11 @@ set_routing_layers -signal M2-M7 -clock M2-M7
 set ::clock_tree_built 1
 read_sdc constraints/shift.sdc
 set_wire_rc -clock -layer M5
+
+# OpenSTA passes no clock edge through a clock gate whose test enable is held at 1, which leaves the registers behind
+# the gates untimed here though sign-off times them, so the case is moved from scan_en to the scan flops' SE pins
+unset_case_analysis [get_ports scan_en]
+set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 estimate_parasitics -placement
 
 # scan links between neighbouring flops. the ports keep their shift budgets for sign-off, since buffers on them would

@@ -33,12 +33,21 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # macros: M5 straps over their M4 supply pins
 # M6 is the only east-west layer across a macro, so its straps there are thinner and sparser and take the core ones'
 # place. M8 and M9 carry the macro current
-define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -cells {fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64}
+define_pdn_grid -name macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -cells {fakeram_256x64 fakeram7_64x256}
 add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
 add_pdn_stripe -grid macros -layer M6 -width 0.16 -spacing 0.096 -pitch 10.8 -offset 0.513
 add_pdn_connect -grid macros -layers {M4 M5}
 add_pdn_connect -grid macros -layers {M5 M6}
 add_pdn_connect -grid macros -layers {M6 M7} -cut_pitch 0.078
+
+# the tag and table macros draw 5 to 8 mW in their Liberty models, on a third of a bank's area, and the drop at their
+# centres was 4% with the sparse M6 straps, so they keep the core's M6 straps
+define_pdn_grid -name dense_macros -voltage_domains CORE -macro -orient {R0 MY} -halo {2.0 2.0 2.0 2.0} -cells {fakeram7_128x64 fakeregfile_64x64}
+add_pdn_stripe -grid dense_macros -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+add_pdn_stripe -grid dense_macros -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_connect -grid dense_macros -layers {M4 M5}
+add_pdn_connect -grid dense_macros -layers {M5 M6}
+add_pdn_connect -grid dense_macros -layers {M6 M7} -cut_pitch 0.078
 
 pdngen
 

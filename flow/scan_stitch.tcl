@@ -409,6 +409,22 @@ if {[tcl::mathop::+ {*}$chain_lengths] != $flop_count || $longest - $shortest > 
   error "scan chains are not balanced over every scan flop"
 }
 
+# each scan input meets a buffer, as the functional inputs do
+set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+for {set i 0} {$i < $chain_count} {incr i} {
+  set scan_in [$block findBTerm scan_in\[$i\]]
+  set port_net [$scan_in getNet]
+  set buffer [odb::dbInst_create $block $port_buffer input_scan_in_$i]
+  set buffered_net [odb::dbNet_create $block scan_in_buffered_$i]
+  foreach iterm [$port_net getITerms] {
+    $iterm connect $buffered_net
+  }
+  [$buffer findITerm A] connect $port_net
+  [$buffer findITerm Y] connect $buffered_net
+  $buffer setLocation [expr {$port_x(in,$i) - [[$buffer getMaster] getWidth] / 2}] [expr {$port_y(in,$i) + 2 * $units_per_micron}]
+  $buffer setPlacementStatus PLACED
+}
+
 # every scan flop shifts on scan_en
 foreach inst [$block getInsts] {
   if {![string match SDF* [[$inst getMaster] getName]]} continue
