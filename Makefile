@@ -3,11 +3,12 @@ SIGNOFF_CORES ?= 8
 CONFIG        := signoff/mdm.toml
 SIGNOFF       = signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES)
 
-.PHONY: all bench function mutants coverage model early ci signoff clean
+.PHONY: all bench function mutants coverage model proofs early ci signoff clean
 
 all: place
 
 include flow/flow.mk
+include flow/views.mk
 include scripts/checks.mk
 
 # function checks on the rtl
@@ -28,11 +29,19 @@ coverage:
 model:
 	$(MAKE) -C model/murphi
 
+# the tx reset release reaches no lane before the second rising edge, which the lane multicycles rest on
+proofs:
+	rm -rf build/proofs && mkdir -p build/proofs
+	cp tests/cases/tx_release/* build/proofs/
+	sed -i 's|\.\./\.\./\.\./rtl/|$(CURDIR)/rtl/|' build/proofs/release.sby
+	cd build/proofs && sby -f release.sby > release.log 2>&1 || (tail -20 release.log; false)
+	grep -E 'DONE' build/proofs/release.log
+
 # constraints and taps on the placed and stitched database
 early: $(FLOW_OUT)/4_scan.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_scan.odb --out build/signoff/early
 
-ci: function coverage place check-floorplan early
+ci: function coverage proofs place check-floorplan early
 
 # every result from the committed files, the own checks on the routed layout and the whole sign-off run.
 # every part runs even when an earlier one fails, and the target fails if any did

@@ -9,26 +9,79 @@ of its clock.
 Views
 -----
 
-The Makefile builds the hand-off views from the routed database of the block.
+``make views`` builds the hand-off views from the final database of the block and writes them to ``views/`` in
+the flow's output folder (``build/flow/views`` by default).
 
 .. list-table::
    :header-rows: 1
 
-   * - View
+   * - File
      - Contents
-   * - GDS
-     - the full layout
-   * - LEF
-     - outline, pins with their layers and positions, obstructions on M1 to M7, supply pins on M8 and M9
-   * - Liberty
-     - timing model at each sign-off corner, with the lane timing: RX lane setup and hold against both edges of
-       ``rx_clk``, and clock-to-output arcs from ``tx_clk`` for every TX lane bit and for ``tx_fclk``
-   * - scan netlist
-     - the final Verilog netlist with the 16 chains stitched
-   * - SPEF
-     - parasitics extracted from the final layout
-   * - SDC
-     - one constraint file for each mode, ``func`` and ``shift``
+   * - ``mdm.gds``
+     - the full layout, in which the SRAM macros are empty cells because the kit has no layout for them
+   * - ``mdm.lef``
+     - outline, signal pins, supply pins and obstructions
+   * - ``mdm_slow.lib``, ``mdm_fast.lib``
+     - timing model of the block at the slow (SS) and fast (FF) corners
+   * - ``mdm.v``
+     - the flat scan netlist with the 16 chains stitched, without fill and tap cells
+   * - ``mdm.spef``
+     - parasitics extracted from the final layout, used at every corner because the kit has one set of RC rules
+   * - ``mdm_func.sdc``, ``mdm_shift.sdc``
+     - the constraints of each mode as the timer holds them
+
+The LEF obstructs the whole outline on M1 to M9, so chip wiring must not cross the block on any layer. Signal pins
+are on M4 at the west and east edges and on M5 at the north and south edges. The VDD and VSS pins are the block's
+M9 straps, 1.6 um wide on a 4.0 um pitch for each net, and they run north to south over the core. The flow checks
+that every signal pin lies on its edge and layer and that the supply pins match the straps of the power grid.
+
+The timing models are written by OpenSTA from the scan netlist and the SPEF, one corner at a time, so that the fast
+model never takes a delay from the slow corner. The kit provides a typical corner as well, and
+``VIEW_CORNERS="slow typical fast"`` adds its model. Input checks are single values and hold the largest
+requirement at the corner. Output delays are tables over the load and hold the latest arrival at the corner, which
+the chip also uses for hold. Each clock pin carries its minimum and maximum insertion delay as clock tree path
+arcs. The models are written without driving cells, port delays or
+derates, because the chip applies its own. Timing through the SRAM macros rests on their typical views and is an
+estimate.
+
+.. list-table:: Arcs of the timing models
+   :header-rows: 1
+
+   * - Ports
+     - Related pin
+     - Arcs
+   * - ``rx_lane0`` to ``rx_lane7``
+     - ``rx_clk``
+     - setup and hold against the rising edge and against the falling edge
+   * - ``tx_lane0`` to ``tx_lane7``, ``tx_fclk``
+     - ``tx_clk``
+     - delay from the rising edge and from the falling edge
+   * - emulator port inputs, outputs
+     - ``emu_clk``
+     - setup and hold, delay from the rising edge
+   * - APB inputs, outputs
+     - ``apb_clk``
+     - setup and hold, delay from the rising edge
+   * - resets
+     - the clocks of the domains they reach
+     - setup, from the bound on the reset tree
+
+The RX arcs are measured at the pins and include the ``rx_clk`` insertion delay to the capture registers. The chip
+checks the launch timing of the RX PHY against them on both edges. In the model, ``tx_fclk`` is an output with
+the same kind of arcs as the lanes, not a clock. The chip creates it as a clock generated from ``tx_clk`` on the
+block's pin and checks each TX lane against it, so the skew of a lane to ``tx_fclk`` is the difference between
+their arcs from the same ``tx_clk`` edge. Each TX output leaves through a multiplexer that ``tx_clk`` selects, and
+it changes only on a clock edge. The model times these outputs through the select input alone, because the phase
+registers change only while the multiplexer passes the other input, and the reset is released without an output
+edge. The scan ports carry only the
+functional mode's bounds in the models, and shift timing is checked on the netlist with ``mdm_shift.sdc``.
+
+The SDC files are the sign-off constraints of each mode, written back by the timer with both corners and the SPEF
+loaded. They contain the driving cells, loads, derates and exceptions. Each port budget names the register clock
+pin nearest the mean clock arrival at both corners as its reference pin, so the files stand alone and serve every
+corner. They time the block's netlist flat in the chip, and they name its instances as the netlist does. The
+timing models use a copy of the functional constraints without driving cells, given in
+``constraints/views/func.sdc``.
 
 Placement and pins
 ------------------

@@ -39,6 +39,53 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches where a scan chain passes from one clock domain to the next"
 
+[[allow]]
+what = "constant_output"
+names = ["emu_req_addr[0]", "emu_req_addr[1]", "emu_req_addr[2]", "emu_req_addr[3]", "emu_req_addr[4]", "emu_req_addr[5]"]
+reason = "the emulator port moves whole 64-byte lines, so the byte address bits 5:0 of every command are zero"
+
+[[allow]]
+what = "unread_input"
+names = ["apb_paddr[0]", "apb_paddr[1]", "apb_pprot"]
+reason = "every register is a 32-bit word at a word address, so apb_paddr[1:0] is ignored, and the register port ignores apb_pprot"
+
+[[crossing]]
+scheme = "reset"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "emu_rst_n", "apb_rst_n"]
+modes = ["func"]
+reason = "each raw reset, alone or ANDed with core_rst_n where a domain pair shares it, clears a two-flop reset synchronizer in every domain that uses it and is released through that synchronizer"
+
+[[crossing]]
+scheme = "other"
+from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "emu_rst_n", "apb_rst_n"]
+modes = ["shift"]
+reason = "scan_mode bypasses the reset synchronizers, so the raw resets reach the registers directly and the tester holds them while the chains shift"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_receive.u_fifo.wr_gray", "u_receive.u_fifo.wr_binary[3]", "u_receive.u_fifo.rd_gray", "u_receive.u_fifo.rd_binary[3]",
+        "u_transmit.u_fifo.wr_gray", "u_transmit.u_fifo.wr_binary[2]", "u_transmit.u_fifo.rd_gray",
+        "u_emu.u_request_fifo.wr_gray", "u_emu.u_request_fifo.wr_binary[3]", "u_emu.u_request_fifo.rd_gray", "u_emu.u_request_fifo.rd_binary[3]",
+        "u_emu.u_response_fifo.wr_gray", "u_emu.u_response_fifo.wr_binary[3]", "u_emu.u_response_fifo.rd_gray", "u_emu.u_response_fifo.rd_binary[3]",
+        "u_transmit.taken_gray", "u_transmit.taken[2]"]
+reason = "Gray-coded FIFO pointers and the transmit taken count, each through a two-flop synchronizer. Synthesis merges the top bit of each binary count with the equal Gray bit."
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_regs.u_apb.request_toggle", "u_regs.u_core.acknowledge_toggle", "u_emu.u_port.writeback_toggle"]
+reason = "toggle handshakes of the register port and of write-back completion, each through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_receive.u_fifo.g_entry[*].entry_data", "u_transmit.u_fifo.g_entry[*].entry_data",
+        "u_emu.u_request_fifo.g_entry[*].entry_data", "u_emu.u_response_fifo.g_entry[*].entry_data"]
+reason = "FIFO words are written before the Gray write pointer moves and are read only once the synchronized pointer shows them"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_regs.u_apb.request_write", "u_regs.u_apb.request_index", "u_regs.u_apb.request_wdata", "u_regs.u_core.core_rdata"]
+reason = "register request and read data are held stable from before their toggle changes until the other side has seen it through its synchronizer"
+
 [[inserted]]
 hold = { scan_en = 0 }
 ports = ["scan_in*", "scan_out*"]

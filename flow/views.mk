@@ -1,0 +1,54 @@
+# hand-off views of the final layout
+VIEWS        := $(FLOW_OUT)/views
+VIEW_CORNERS := slow fast
+VIEW_MODES   := func shift
+VIEW_FILES   := $(addprefix $(VIEWS)/mdm,.gds .lef .v .spef) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdm_$(corner).lib) \
+                $(foreach mode,$(VIEW_MODES),$(VIEWS)/mdm_$(mode).sdc)
+
+.PHONY: views
+views: $(VIEW_FILES)
+	@cat $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/reports/views_arcs_$(corner).txt)
+	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES))
+
+# the final stage writes the parasitics along with its database
+$(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb ;
+
+$(VIEWS)/mdm.gds: $(FLOW_OUT)/6_final.gds
+	@mkdir -p $(@D)
+	cp $< $@
+
+# the scan netlist, without fill and taps
+$(VIEWS)/mdm.v: $(FLOW_OUT)/6_final.v
+	@mkdir -p $(@D)
+	cp $< $@
+
+# one extraction serves every corner, as the kit has one set of RC rules
+$(VIEWS)/mdm.spef: $(FLOW_OUT)/6_final.spef
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(FLOW_OUT)/stamps/views_lef: $(FLOW_OUT)/6_final.odb flow/views.tcl FORCE
+	$(content_stamp)
+
+$(VIEWS)/mdm.lef: $(FLOW_OUT)/stamps/views_lef
+	@mkdir -p $(@D) $(FLOW_OUT)/logs
+	VIEW=lef $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_lef.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_lef.log; false)
+	@grep '^lef ' $(FLOW_OUT)/logs/views_lef.log
+
+$(FLOW_OUT)/stamps/views_timing: $(VIEWS)/mdm.v $(VIEWS)/mdm.spef flow/setup.tcl flow/views.tcl $(STAGE_SDC) \
+                                 $(wildcard constraints/views/*.sdc) FORCE
+	$(content_stamp)
+
+# a timing model for each corner in a session of its own, then its arcs by port group
+$(VIEWS)/mdm_%.lib: $(FLOW_OUT)/stamps/views_timing
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	VIEW=$* $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_$*.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_$*.log; false)
+	@! grep -E '^\[WARNING STA-03[0-9]+\] .* not found' $(FLOW_OUT)/logs/views_$*.log || (echo 'a constraint matches nothing'; false)
+	VIEW=arcs VIEW_LIB=$@ $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_arcs_$*.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_arcs_$*.log; rm -f $@; false)
+	@sed -n '/^corner /,$$p' $(FLOW_OUT)/logs/views_arcs_$*.log > $(FLOW_OUT)/reports/views_arcs_$*.txt
+
+# each mode's constraints as the timer holds them, with the port budgets' reference pins resolved
+$(VIEWS)/mdm_%.sdc: $(FLOW_OUT)/stamps/views_timing
+	@mkdir -p $(FLOW_OUT)/logs
+	VIEW=$* $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_$*_sdc.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_$*_sdc.log; false)
+	@! grep -E '^\[WARNING STA-03[0-9]+\] .* not found' $(FLOW_OUT)/logs/views_$*_sdc.log || (echo 'a constraint matches nothing'; false)

@@ -1,0 +1,228 @@
+set out $::env(FLOW_OUT)
+set views $out/views
+set view $::env(VIEW)
+set platform $::env(FLOW_HOME)/platforms/asap7
+set macro_names {fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64}
+
+switch $view {
+  lef {
+    read_db $out/6_final.odb
+    set block [ord::get_db_block]
+    set units [$block getDbUnitsPerMicron]
+
+    # every layer the block uses is closed to the chip's wires, leaving the pins
+    write_abstract_lef -bloat_occupied_layers $views/mdm.lef
+
+    # pin shapes as written, by pin
+    set shapes {}
+    set uses {}
+    set pin ""
+    set channel [open $views/mdm.lef]
+    while {[gets $channel line] >= 0} {
+      if {[regexp {^  PIN (\S+)} $line -> pin]} {
+      } elseif {$pin eq ""} {
+      } elseif {[regexp {^  END } $line]} {
+        set pin ""
+      } elseif {[regexp {USE (\S+) ;} $line -> use]} {
+        dict set uses $pin $use
+      } elseif {[regexp {LAYER (\S+) ;} $line -> layer]} {
+      } elseif {[regexp {RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> x0 y0 x1 y1]} {
+        dict lappend shapes $pin [list $layer $x0 $y0 $x1 $y1]
+      }
+    }
+    close $channel
+
+    # signal pins on M4 at the west and east edges, M5 at the north and south edges
+    set die [$block getDieArea]
+    set width [expr {[$die dx] / double($units)}]
+    set height [expr {[$die dy] / double($units)}]
+    set sides {}
+    set faults 0
+    dict for {pin use} $uses {
+      if {$use ne "SIGNAL"} continue
+      set layers [lsort -unique [lmap shape [dict get $shapes $pin] {lindex $shape 0}]]
+      lassign [lindex [dict get $shapes $pin] 0] layer x0 y0 x1 y1
+      if {$x0 == 0} {
+        set side "west M4"
+      } elseif {abs($x1 - $width) < 0.001} {
+        set side "east M4"
+      } elseif {$y0 == 0} {
+        set side "south M5"
+      } elseif {abs($y1 - $height) < 0.001} {
+        set side "north M5"
+      } else {
+        set side "inside -"
+      }
+      if {$layers ne [list [lindex $side 1]]} {
+        puts "pin $pin on [join $layers {, }] at [lindex $side 0]"
+        incr faults
+      }
+      dict incr sides $side
+    }
+    dict for {side count} $sides {
+      puts [format "lef pins %-9s %4d" $side $count]
+    }
+
+    # supply pins must be exactly the M9 straps of the grid
+    foreach net {VDD VSS} {
+      set straps {}
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
+          lappend straps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {$value / double($units)}]}]
+        }
+      }
+      set pins [lmap shape [dict get $shapes $net] {lmap value [lrange $shape 1 end] {format %.3f $value}}]
+      set layers [lsort -unique [lmap shape [dict get $shapes $net] {lindex $shape 0}]]
+      puts [format "lef supply %s: %d pins on %s, %d M9 straps in the grid" $net [llength $pins] [join $layers {, }] [llength $straps]]
+      if {[lsort $straps] ne [lsort $pins] || $layers ne "M9"} {
+        puts "supply pins of $net differ from its M9 straps"
+        incr faults
+      }
+    }
+    if {$faults} {
+      error "$faults faults in the abstract"
+    }
+  }
+
+  func - shift {
+    source flow/setup.tcl
+    read_verilog $views/mdm.v
+    link_design mdm
+    foreach corner {slow fast} {
+      read_spef -corner $corner $views/mdm.spef
+    }
+
+    # the port budgets take their reference pins with both corners loaded, so one file serves every corner
+    set ::clock_tree_built 1
+    read_sdc constraints/$view.sdc
+    write_sdc -no_timestamp -digits 3 $views/mdm_$view.sdc
+  }
+
+  slow - typical - fast {
+    # one corner a session, or the fast model takes the slow clock-to-output delays
+    read_lef $platform/lef/asap7_tech_1x_201209.lef
+    foreach vt {L R SL} {
+      read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+    }
+    foreach name $macro_names {
+      read_lef $platform/lef/$name.lef
+    }
+    set tag [dict get {slow SS typical TT fast FF} $view]
+    foreach vt {LVT RVT SLVT} {
+      foreach {group version} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+        read_liberty $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_${tag}_nldm_$version
+      }
+    }
+    foreach name $macro_names {
+      read_liberty $platform/lib/NLDM/$name.lib
+    }
+
+    # linked from the hand-off netlist, because read from the database the clone of a clock mux, whose name holds
+    # the hierarchy divider, gets no parasitics
+    read_verilog $views/mdm.v
+    link_design mdm
+    read_spef $views/mdm.spef
+    report_parasitic_annotation
+
+    set ::clock_tree_built 1
+    read_sdc constraints/views/func.sdc
+    write_timing_model -library_name mdm_$view -cell_name mdm $views/mdm_$view.lib
+  }
+
+  arcs {
+    set library $::env(VIEW_LIB)
+    set channel [open $library]
+    set text [read $channel]
+    close $channel
+    regexp {library \((\S+)\)} $text -> name
+
+    # first table entry of each delay or constraint, by pin, related pin and arc type
+    set arcs {}
+    set directions {}
+    set wanted 0
+    foreach line [split $text "\n"] {
+      if {[regexp {^\s*bus\(} $line]} {
+        unset -nocomplain pin
+      } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+        set related -
+        set type combinational
+      } elseif {[regexp {^\s*direction : (\w+);} $line -> direction] && [info exists pin]} {
+        dict set directions $pin $direction
+      } elseif {[regexp {^\s*timing\(\)} $line]} {
+        set related -
+        set type combinational
+      } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+      } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+      } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_constraint|fall_constraint)\(} $line]} {
+        set wanted 1
+      } elseif {$wanted && [regexp {^\s*values\("([^",]+)} $line -> value]} {
+        dict lappend arcs $pin [list $related $type $value]
+        set wanted 0
+      }
+    }
+
+    # port groups and the arcs each port of a group must have
+    set groups {
+      rx_lane rx_lane* tx_lane tx_lane* tx_fclk tx_fclk
+      emulator {emu_req_* emu_rsp_*} apb apb_p* scan scan_* reset *_rst_n clock *_clk
+    }
+    set required {
+      rx_lane,input {{rx_clk setup_rising} {rx_clk hold_rising} {rx_clk setup_falling} {rx_clk hold_falling}}
+      tx_lane,output {{tx_clk rising_edge} {tx_clk falling_edge}}
+      tx_fclk,output {{tx_clk rising_edge} {tx_clk falling_edge}}
+      emulator,input {{emu_clk setup_rising} {emu_clk hold_rising}}
+      emulator,output {{emu_clk rising_edge}}
+      apb,input {{apb_clk setup_rising} {apb_clk hold_rising}}
+      apb,output {{apb_clk rising_edge}}
+    }
+
+    # the register port decodes word addresses and ignores the protection bits, and emulator addresses are line aligned
+    set unused {apb_pprot[0] apb_pprot[1] apb_pprot[2] apb_paddr[0] apb_paddr[1]}
+    lappend unused {*}[lmap bit {0 1 2 3 4 5} {string cat emu_req_addr\[ $bit \]}]
+
+    set summary {}
+    set missing {}
+    dict for {pin direction} $directions {
+      set group other
+      foreach {candidate patterns} $groups {
+        if {[lsearch -exact [lmap pattern $patterns {string match $pattern $pin}] 1] >= 0} {
+          set group $candidate
+          break
+        }
+      }
+      set found {}
+      if {[dict exists $arcs $pin]} {
+        foreach arc [dict get $arcs $pin] {
+          lassign $arc related type value
+          dict lappend summary [list $group $related $type] $pin $value
+          lappend found [list $related $type]
+        }
+      }
+      if {[dict exists $required $group,$direction] && $pin ni $unused} {
+        foreach arc [dict get $required $group,$direction] {
+          if {$arc ni $found} {
+            lappend missing "$pin [join $arc { }]"
+          }
+        }
+      }
+    }
+
+    puts [format "%-8s %-9s %-8s %-20s %5s %9s %9s" corner group related arc ports min_ps max_ps]
+    foreach key [lsort [dict keys $summary]] {
+      lassign $key group related type
+      set ports [dict create]
+      set values {}
+      foreach {pin value} [dict get $summary $key] {
+        dict set ports $pin 1
+        lappend values $value
+      }
+      set values [lsort -real $values]
+      puts [format "%-8s %-9s %-8s %-20s %5d %9.1f %9.1f" [string map {mdm_ {}} $name] $group $related $type [dict size $ports] [lindex $values 0] [lindex $values end]]
+    }
+    if {[llength $missing]} {
+      puts "missing arcs:\n[join [lrange $missing 0 19] \n]"
+      error "[llength $missing] required arcs missing from $library"
+    }
+  }
+}

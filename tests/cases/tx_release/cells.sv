@@ -1,0 +1,15 @@
+module INVx1_ASAP7_75t_R (input logic A, output logic Y);
+  assign Y = !A;
+endmodule
+
+module AO33x2_ASAP7_75t_R (input logic A1, A2, A3, B1, B2, B3, output logic Y);
+  assign Y = (A1 & A2 & A3) | (B1 & B2 & B3);
+endmodule
+
+module ICGx1_ASAP7_75t_R (input logic CLK, ENA, SE, output logic GCLK);
+  logic enable_latched;
+  always_latch begin
+    if (!CLK) enable_latched = ENA | SE;
+  end
+  assign GCLK = CLK & enable_latched;
+endmodule
