@@ -56,7 +56,7 @@ ir-floorplan: $(FLOW_OUT)/3_pdn.odb flow/ir_floorplan.tcl
 	$(OPENROAD) flow/ir_floorplan.tcl > $(FLOW_OUT)/logs/3_ir_floorplan.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/3_ir_floorplan.log; false)
 	grep "early drop" $(FLOW_OUT)/logs/3_ir_floorplan.log
 
-$(FLOW_OUT)/stamps/place: $(FLOW_OUT)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/report_timing.tcl $(wildcard constraints/*.sdc constraints/*/*.sdc) FORCE
+$(FLOW_OUT)/stamps/place: $(FLOW_OUT)/3_pdn.odb flow/place.tcl flow/scan_swap.tcl flow/report_timing.tcl $(wildcard constraints/*.sdc constraints/func/*.sdc constraints/shift/*.sdc) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/4_place.odb: $(FLOW_OUT)/stamps/place
@@ -87,7 +87,7 @@ check-scan: $(FLOW_OUT)/4_scan.odb scripts/scan_flush.tcl scripts/scan_flush.sv
 # the trees read the stitched database once the scan stage exists
 CTS_INPUT   := $(if $(wildcard flow/scan_stitch.tcl),$(FLOW_OUT)/4_scan.odb,$(FLOW_OUT)/4_place.odb)
 export CTS_INPUT
-STAGE_SDC   := $(wildcard constraints/*.sdc constraints/*/*.sdc)
+STAGE_SDC   := $(wildcard constraints/*.sdc constraints/func/*.sdc constraints/shift/*.sdc)
 ASAP7_DIR   := $(FLOW_HOME)/platforms/asap7
 LAYOUT_LEFS := $(ASAP7_DIR)/lef/asap7_tech_1x_201209.lef $(foreach vt,L R SL,$(ASAP7_DIR)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
                $(foreach name,fakeram_256x64 fakeram7_128x64 fakeram7_64x256 fakeregfile_64x64,$(ASAP7_DIR)/lef/$(name).lef)
@@ -127,7 +127,23 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/stamps/route
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/logs/6_route.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_route.log; false)
 	@grep -E '^detailed route' $(FLOW_OUT)/logs/6_route.log
 
-$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/final.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+# repair of the extracted timing on the routed database, in both modes, with only the changed nets routed again
+.PHONY: eco
+eco: $(FLOW_OUT)/6_eco.odb
+
+$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+	$(content_stamp)
+
+# extraction first, then hold on the scan links in shift mode, then the functional repair, which also routes the
+# changes of both sessions
+$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco
+	LAYOUT_DB=$(FLOW_OUT)/6_route.odb LAYOUT_SPEF=$(FLOW_OUT)/6_route.spef $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/logs/6_eco_extract.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_extract.log; false)
+	$(OPENROAD) flow/eco_shift.tcl > $(FLOW_OUT)/logs/6_eco_shift.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_shift.log; false)
+	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_shift.log
+	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/logs/6_eco.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco.log; false)
+	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco.log
+
+$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_eco.odb flow/setup.tcl flow/final.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
