@@ -149,7 +149,7 @@ puts [exec cat $out/reports/macro_clocks.txt]
 # they are judged with one corner loaded, because two corners in one session mix the generated clock's latency
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 set_false_path -to [get_ports tx_lane*]
-repair_timing -setup -setup_margin 5 -max_passes 100 -max_iterations 1000
+repair_timing -setup -setup_margin 5 -max_passes 100 -max_iterations 1000 -skip_gate_cloning
 
 # the platform's *xp* pattern also bars the HB delay cells, which give hold repair the most delay for their area
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]

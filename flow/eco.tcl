@@ -103,7 +103,7 @@ write_db $out/6_2_eco.odb
 # an ECO route can stop on a pin without access point (DRT-1231) on a net that was not touched. that net then loses
 # its wires too, and the route is run again
 set attempts 0
-while {[catch {tee -file $out/logs/6_eco_route.txt {detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1}} message]} {
+while {[catch {tee -file $out/logs/6_eco_route.txt "detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1"} message]} {
   set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $out/logs/6_eco_route.txt]]
   if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr attempts] > 3} {
     error $message
