@@ -260,7 +260,10 @@ Pins and layers
      - scan in the west, then APB, then ``core_clk`` and ``core_rst_n`` at the middle
 
 Signals use M1 to M7. M1 and M2 carry the rails, straps on M5 and M6 join them to M7, and M8 and M9 carry power
-only. Macros get straps over their M4 supply pins.
+only. Macros get M5 straps over their M4 supply pins. Across the banks and line buffers, M6 is the only
+horizontal routing layer, so its straps there are 0.16 um wide on a 10.8 um pitch. The tag and outstanding-tag
+macros draw 5 to 8 mW in their Liberty models on a third of a bank's area, and keep the core's M6 straps
+(0.288 um on 5.4 um), which holds the drop at their centres under 3% (run r08).
 
 Clocks
 ------

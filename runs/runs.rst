@@ -90,6 +90,26 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router)
      - 56,990
+   * - r08
+     - 384a897 (frozen)
+     - detailed route, GDS, sign-off; ECO route unfinished
+     - 83,747 placed, 99,940 routed
+     - -20.4 (-2.2 at global route)
+     - -23.4
+     - -15.5 (fast)
+     - 0
+     - 0 (router)
+     - 56,990
+   * - r09
+     - 384a897 (frozen)
+     - global route, stopped at the gate
+     - 83,747 placed, 99,031 after the tree
+     - -61.4 at global route
+     - -6,103
+     - +4.9 (fast)
+     - 0
+     - not run
+     - 56,990
 
 Records
 -------
@@ -101,4 +121,6 @@ Records
 - `r05: bank gate enables from flops and a new slot selection <r05_rtl_timing.rst>`_
 - `r06: channels across the macro arrays, hold repaired by mode <r06_channels.rst>`_
 - `r07: the frozen RTL routed <r07_frozen.rst>`_
+- `r08: denser straps on the small macros, shift repair behind the gates, and the ECO stage <r08_grid_eco.rst>`_
+- `r09: lane trunks and an SLVT tree, stopped at global route <r09_trunks.rst>`_
 - `mutants and their survivors <mutants.rst>`_
