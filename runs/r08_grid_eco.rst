@@ -46,6 +46,10 @@ passed structure, crossings and ir, which failed on r07, and failed slack, clock
 .. include:: r08_grid_eco/signoff_before_eco.txt
    :literal:
 
+The own checks ran on the routed database. The scan flush (``scripts/scan_flush.tcl`` with
+``SCAN_DESIGN=build/pd8/6_final.odb``) shifts all 16 chains of the final netlist clean, the four-state reset
+check passes, and the clock and cell checks at every corner and mode are in ``r08_grid_eco/clock_checks_routed.txt``.
+
 Sign-off counted the 21 shift-mode hold misses at SS and the 543 at FF between emu_clk branches, where one of
 them is clocked through a clone of the emu_clk scan mux. Timing repair after the tree made that clone before the
 muxes were dont_touch, and it also holds the electrical slew misses at the mux inputs. The tree stage now skips

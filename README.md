@@ -41,7 +41,7 @@ views, so all timing and power figures are estimates.
 | tx_clk insertion | 250 ps | 259 ps (own check, routed); 170 ps in r09 at global route (tree report) | r08, b8f001b |
 | core_clk skew and insertion | 80 ps, 350 ps | 131 ps, 584 ps (own check, routed) | r08, b8f001b |
 | TX data-to-tx_fclk skew at the pins | 60 ps | 114 to 195 ps at SS (own check, routed) | r08, b8f001b |
-| scan chains | 16, balanced | 16 chains of 1,222 or 1,223 flops, 4 lockup latches | r08, b8f001b |
+| scan chains | 16, balanced | 16 chains of 1,222 or 1,223 flops, 4 lockup latches; all shift clean in the final netlist | r08, b8f001b |
 
 ## Tools
 
