@@ -16,9 +16,10 @@ and the review table. Run records are in [runs/](runs/runs.rst).
 Not signed off. The RTL is frozen at commit 384a897, with the outline derived from it in the specification
 (core 301.968 um by 188.730 um, die 306.288 um by 193.050 um). The best routed database is run r08 (the flow of
 commit b8f001b, no router violations, GDS). A whole `signoff run` on it, with the sign-off configuration
-and constraints of commit 80b81fb and its figures recorded in `runs/signoff.csv`, ends in SIGNOFF FAIL: 24 checks pass, and slack,
-clocks and electrical fail, with every failing item listed in `signoff/pending`. The ECO stage repairs timing on
-the routed database but its route has not yet ended clean. Every figure rests on the kit's typical-only SRAM
+and constraints of commit c630b57 and its figures recorded in `runs/signoff.csv`, ends in SIGNOFF FAIL: 24
+checks pass, and slack, clocks and electrical fail, with every failing item listed in `signoff/pending`. The ECO
+stage repairs timing on the routed database, but its route has not yet ended clean, so `make signoff` from a
+clean checkout stops there for now. Every figure rests on the kit's typical-only SRAM
 views, so all timing and power figures are estimates.
 
 | Target | Limit | Measured | Run, commit |
