@@ -50,6 +50,11 @@ The own checks ran on the routed database. The scan flush (``scripts/scan_flush.
 ``SCAN_DESIGN=build/pd8/6_final.odb``) shifts all 16 chains of the final netlist clean, the four-state reset
 check passes, and the clock and cell checks at every corner and mode are in ``r08_grid_eco/clock_checks_routed.txt``.
 
+``make views`` built the hand-off views from this run's final database in 7 minutes on 2 threads: the LEF
+(signal pins 138 west and 139 east on M4, 303 north and 127 south on M5), the slow and fast Liberty models with
+136 rx lane setup and hold arcs against both edges of ``rx_clk`` and 136 tx lane arcs from ``tx_clk``, the scan
+netlist, the SPEF, the GDS and both modes' SDC.
+
 Sign-off counted the 21 shift-mode hold misses at SS and the 543 at FF between emu_clk branches, where one of
 them is clocked through a clone of the emu_clk scan mux. Timing repair after the tree made that clone before the
 muxes were dont_touch, and it also holds the electrical slew misses at the mux inputs. The tree stage now skips
