@@ -25,6 +25,37 @@ foreach port {scan_mode scan_en} {
 
 global_placement -density 0.60 -pad_left 1 -pad_right 1
 
+# tx output stages at their pins
+# the placer left some lane output cells 70 to 95 um from their port buffers and some buffers 50 to 85 um from their
+# pins, and the cell-to-buffer wire alone put a lane 115 ps behind tx_fclk at the slow corner. each port buffer and
+# every cell of its output stage, flops included, move beside the pin and are legalized there, so every lane and
+# tx_fclk drive their pins the same way
+set stage_cells {}
+foreach inst [$block getInsts] {
+  if {[string match u_transmit/*u_out/* [$inst getName]] || [string match u_transmit/u_fclk/* [$inst getName]]} {
+    dict lappend stage_cells [file dirname [$inst getName]] $inst
+  }
+}
+set core [$block getCoreArea]
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match tx_lane* [$bterm getName]] && [$bterm getName] ne "tx_fclk"} continue
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  foreach iterm [[[$buffer findITerm A] getNet] getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set stage [file dirname [[$iterm getInst] getName]]
+    }
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 300)}]
+  foreach inst [list $buffer {*}[dict get $stage_cells $stage]] {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "tx output stage cells moved to their pins: $moved"
+
 # scan_en and scan_mode are held constant in this mode, so their case analysis is lifted while the nets are buffered
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
