@@ -7,7 +7,6 @@ set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 # the routed parasitics, as in the shift session, which stand for the nets changed there until they are routed
@@ -21,16 +20,122 @@ set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 read_parasitics $out/6_route.spef
 
-# the clock muxes keep their cells and nets
-set clock_muxes [get_cells -hierarchical *_clock_mux/*]
-set_dont_touch $clock_muxes
-set_dont_touch [get_nets -of_objects [get_pins -of_objects $clock_muxes]]
+# the clock muxes keep their cells and clock nets. scan_mode stays free, since its slew reached 550 ps at the muxes
+set_dont_touch [get_cells -hierarchical *_clock_mux/*]
+set_dont_touch [get_nets -of_objects [get_pins -hierarchical {*_clock_mux/u_mux/A1 *_clock_mux/u_mux/B1 *_clock_mux/u_mux/Y}]]
+
+global_route -start_incremental
+
+# clock leaf nets with a slow edge at a sink
+# the tree builder leaves some leaf drivers at one corner of sinks spread up to 90 um, and drives up to four
+# macro clock pins from one buffer, where the wire and the pins alone give 60 to 170 ps of slew. such a net is cut
+# into groups of sinks within 20 um of their middle, each macro in a group of its own, and each group gets a copy
+# of the driver at its middle on the same input net, so that no stage is added
+proc sink_groups {sinks} {
+  set macros {}
+  set cells {}
+  foreach sink $sinks {
+    if {[[[[lindex $sink 0] getInst] getMaster] isBlock]} {
+      lappend macros [list $sink]
+    } else {
+      lappend cells $sink
+    }
+  }
+  set groups $macros
+  set pending [expr {[llength $cells] > 0 ? [list $cells] : {}}]
+  while {[llength $pending] > 0} {
+    set pending [lassign $pending group]
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
+    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+    if {$width + $height <= 40000 || [llength $group] == 1} {
+      lappend groups $group
+      continue
+    }
+    set axis [expr {$width > $height ? 1 : 2}]
+    set sorted [lsort -integer -index $axis $group]
+    set half [expr {[llength $sorted] / 2}]
+    lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
+  }
+  return $groups
+}
+
+# a point over a macro moves just past its nearest edge, where the legalizer can find a site
+proc off_macros {x y} {
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    if {$x <= [$box xMin] - 1000 || $x >= [$box xMax] + 1000 || $y <= [$box yMin] - 1000 || $y >= [$box yMax] + 1000} continue
+    set sides [list [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - 2000}] $y] \
+      [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + 2000}] $y] \
+      [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - 2000}]] \
+      [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + 2000}]]]
+    lassign [lindex [lsort -integer -index 0 $sides] 0] distance x y
+  }
+  return [list $x $y]
+}
+
+set slow_nets {}
+foreach pin [all_registers -clock_pins] {
+  if {[get_property $pin slew_max] > 45.0} {
+    dict set slow_nets [sta::sta_to_db_net [get_nets -of_objects $pin]] 1
+  }
+}
+set split 0
+set copies 0
+foreach net [dict keys $slow_nets] {
+  set driver ""
+  set sinks {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    if {[$iterm isOutputSignal]} {
+      set driver [$iterm getInst]
+    } else {
+      lappend sinks [list $iterm $x $y]
+    }
+  }
+  if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  set input_net [[$driver findITerm A] getNet]
+  set groups [sink_groups $sinks]
+  foreach group $groups {
+    set xs [lmap sink $group {lindex $sink 1}]
+    set ys [lmap sink $group {lindex $sink 2}]
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
+    lassign [off_macros $x $y] x y
+    if {$group eq [lindex $groups 0]} {
+      $driver setLocation $x $y
+      continue
+    }
+    set copy [odb::dbInst_create $block [$driver getMaster] clock_split_$copies]
+    $copy setLocation $x $y
+    $copy setPlacementStatus PLACED
+    [$copy findITerm A] connect $input_net
+    set copy_net [odb::dbNet_create $block clock_split_net_$copies]
+    $copy_net setSigType CLOCK
+    [$copy findITerm Y] connect $copy_net
+    foreach sink $group {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $copy_net
+    }
+    incr copies
+  }
+  incr split
+}
+puts "eco clock leaf nets split: $split, driver copies: $copies"
 
 # repair as at global route, with the lanes left out
-global_route -start_incremental
 set_false_path -to [get_ports tx_lane*]
+# scan_mode and scan_en are held constant in this mode, so their case analysis is lifted while the nets are buffered
+unset_case_analysis [get_ports {scan_mode scan_en}]
 repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {scan_mode scan_en}]
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -max_passes 50 -max_iterations 500
+# delay cells for hold only. with them free, repair_design buffered long wires with HB1xp67 (430 ps of slew,
+# -220 ps of setup)
+unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 5 -setup_margin 5 -skip_gate_cloning -max_iterations 2000
 
 # repair_timing -hold can leave a few endpoints short (RSZ-0064), which get a delay cell of their own where setup allows
@@ -47,18 +152,26 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
 puts "eco hold cells added by hand: $padded"
 unset_path_exceptions -to [get_ports tx_lane*]
 
-# only new and resized cells move, the rest is locked for legalisation
+# only new, resized and moved cells move, the rest is locked for legalisation
 source $out/6_route_cells.tcl
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
   if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $routed_cells $name]} continue
-  if {[lindex [dict get $routed_cells $name] 0] ne [[$inst getMaster] getName]} continue
+  if {[lrange [dict get $routed_cells $name] 0 2] ne [list [[$inst getMaster] getName] {*}[$inst getLocation]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
 global_connect
-detailed_placement
+# where locked cells pack a region too densely for a new tree buffer, every cell may move instead, since the route
+# stage draws every net again
+if {[catch {detailed_placement} message]} {
+  puts "eco legalization with unchanged cells locked failed, so every cell may move: $message"
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  detailed_placement
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
@@ -99,33 +212,3 @@ foreach net [$block getNets] {
 puts "eco cells changed or moved: [dict size $changed_cells], nets routed again: $rerouted"
 global_route -end_incremental -congestion_report_file $out/reports/congestion_eco.rpt -allow_congestion
 write_db $out/6_2_eco.odb
-
-# an ECO route can stop on a pin without access point (DRT-1231) on a net that was not touched. that net then loses
-# its wires too, and the route is run again
-set attempts 0
-while {[catch {tee -file $out/logs/6_eco_route.txt "detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1"} message]} {
-  set pins [regexp -all -inline {Pin (\S+) does not have access point} [exec cat $out/logs/6_eco_route.txt]]
-  if {![string match *DRT-1231* $message] || [llength $pins] == 0 || [incr attempts] > 3} {
-    error $message
-  }
-  foreach {match pin} $pins {
-    set net [[$block findITerm $pin] getNet]
-    puts "eco route again with [$net getName] unrouted, for $pin"
-    if {[$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-}
-global_connect
-
-write_db $out/6_eco.odb
-
-set violations [llength [regexp -all -inline {violation type} [exec cat $out/reports/eco_drc.rpt]]]
-puts "eco detailed route: $violations violations"
-
-# timing on a fresh extraction, which may rewrite the wires now that the database is written
-extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-write_spef $out/6_eco.spef
-read_parasitics $out/6_eco.spef
-set stage eco
-source flow/report_stage.tcl

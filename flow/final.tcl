@@ -35,6 +35,7 @@ write_verilog -remove_cells {FILLER* TAPCELL*} $out/6_final.v
 # timing on extracted parasitics, one set for both corners as the kit has one
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
+source flow/cut_resistance.tcl
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $out/6_final.spef
 foreach corner {slow fast} {

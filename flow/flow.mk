@@ -127,23 +127,31 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/stamps/route
 	$(OPENROAD) flow/route.tcl > $(FLOW_OUT)/logs/6_route.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_route.log; false)
 	@grep -E '^detailed route' $(FLOW_OUT)/logs/6_route.log
 
-# repair of the extracted timing on the routed database, in both modes, with only the changed nets routed again
+# repair of the extracted timing on the routed database, in both modes, then a detailed route from the guides
 .PHONY: eco
 eco: $(FLOW_OUT)/6_eco.odb
 
-$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/eco_shift.tcl flow/eco.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/cut_resistance.tcl flow/eco_shift.tcl flow/eco.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
-# extraction first, then hold on the scan links in shift mode, then the functional repair, which also routes the
-# changes of both sessions
-$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco
+# extraction first, then hold on the scan links in shift mode, then the functional repair and the incremental global
+# route of the changes of both sessions
+$(FLOW_OUT)/6_2_eco.odb: $(FLOW_OUT)/stamps/eco
 	LAYOUT_DB=$(FLOW_OUT)/6_route.odb LAYOUT_SPEF=$(FLOW_OUT)/6_route.spef $(OPENROAD) flow/extract.tcl > $(FLOW_OUT)/logs/6_eco_extract.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_extract.log; false)
 	$(OPENROAD) flow/eco_shift.tcl > $(FLOW_OUT)/logs/6_eco_shift.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_shift.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_shift.log
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/logs/6_eco.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco.log
 
-$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_eco.odb flow/setup.tcl flow/final.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+# detailed route of the repaired database from its guides
+$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco_route
+	$(OPENROAD) flow/eco_route.tcl > $(FLOW_OUT)/logs/6_eco_route.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_route.log; false)
+	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_route.log
+
+$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_eco.odb flow/setup.tcl flow/final.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
