@@ -43,7 +43,8 @@ early: $(FLOW_OUT)/4_scan.odb
 
 ci: function coverage proofs place check-floorplan early
 
-# every result from the committed files, the own checks on the routed layout and the whole sign-off run.
+# every result from the committed files, the own checks on the routed layout and the whole sign-off run, whose
+# figures go to runs/signoff.csv.
 # every part runs even when an earlier one fails, and the target fails if any did
 signoff: gds
 	@mkdir -p build/signoff
@@ -52,7 +53,7 @@ signoff: gds
 	  $(MAKE) --no-print-directory $$check 2>&1 | tee build/signoff/$$check.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \
-	$(SIGNOFF) --out build/signoff/mdm 2>&1 | tee build/signoff/signoff.log; \
+	$(SIGNOFF) --record --out build/signoff/mdm 2>&1 | tee build/signoff/signoff.log; \
 	grep -q '^SIGNOFF \(PASS\|OPEN\)' build/signoff/signoff.log || status=1; \
 	exit $$status
 

@@ -76,3 +76,10 @@ and routed again, which took 40 minutes and ended after 64 iterations with 213 m
 quoting fault in its own command that wrote the marker file, so no ``6_eco.odb`` was written. The quoting is
 fixed. The 213 markers are not yet read, so the ECO stage stays open, and this run's sign-off figures are those
 before it.
+
+A second ECO route on the same repaired database destroyed every signal wire and routed from the guides of the
+incremental global route, as the stage of commit d0785a5 does. It ended with no violations after 31 minutes on 8
+threads. Its extraction read core_clk setup -219.7 ps on 80 ``u_datapath/write_data`` endpoints, because the
+ECO's repair_design had buffered long wires with the HB1xp67 delay cell, which was free for hold repair from the
+start of the session (430 ps of slew on one such wire). The stage now frees the delay cells only for hold
+repair, so this database was not taken further.
