@@ -111,6 +111,27 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - not run
      - 56,990
 
+   * - r10
+     - 384a897 (frozen)
+     - make signoff: detailed route, ECO, GDS, sign-off
+     - 83,743 placed, 103,750 routed
+     - -35.7 (-5.3 at global route)
+     - -116
+     - -23.9 (fast)
+     - 0
+     - 0 (router, sign-off drc and routing)
+     - 56,990
+   * - r11
+     - 384a897 (frozen)
+     - global route; passed the gate on r08's placement, stopped at it on r10's
+     - 97,866 after global route on r10's placement
+     - -71.6 at global route (-1.1 on r08's placement)
+     - -6,194
+     - 0.0 (fast)
+     - 0
+     - not run
+     - 56,990
+
 Records
 -------
 
@@ -123,4 +144,6 @@ Records
 - `r07: the frozen RTL routed <r07_frozen.rst>`_
 - `r08: denser straps on the small macros, shift repair behind the gates, and the ECO stage <r08_grid_eco.rst>`_
 - `r09: lane trunks and an SLVT tree, stopped at global route <r09_trunks.rst>`_
+- `r10: make signoff from an empty build folder <r10_make_signoff.rst>`_
+- `r11: balanced gate groups on the lane trunks, stopped at global route <r11_clock_groups.rst>`_
 - `mutants and their survivors <mutants.rst>`_
