@@ -59,8 +59,9 @@ listed in ``signoff/pending``:
 The emu_clk scan mux still has a clone, and it holds the electrical misses at its inputs (563 ps against
 320 ps). It was not made by timing repair, as r08's record assumed, but by the tree builder. The tree stage's log
 lists ``clonenet_1_emu_clock`` for the eight emu FIFO gates ahead of the registers' tree, so the builder copies
-the mux to drive the gates apart from the registers. The fix belongs in the tree stage, for example a buffer
-after each scan mux that takes the root. It has not been run.
+the mux to drive the gates apart from the registers. A dont_touch on the muxes before the tree does not stop it (tried at
+the tree stage on this run's placement, which made the same clone). The fix belongs in the tree stage, for
+example a buffer after each scan mux that takes the root, and it has not been run.
 
 ``make views`` built the hand-off views from this run's final database on 2 threads. Its LEF has 138 signal pins
 west and 139 east on M4, and 303 north and 127 south on M5.
