@@ -49,8 +49,8 @@ check passes, and the clock and cell checks are below (slow corner, functional m
    :literal:
 
 The whole sign-off run ended in SIGNOFF FAIL with 24 checks passed. The clock-pin slew at TT, which failed in
-r08 at 99 ps on 131 pins, now passes with 43.5 ps at most. The only clocks item left is the pending row that
-still named it. The tx lane output setup at SS improved from -165 ps to -97 ps. Every other failing item is
+r08 at 99 ps on 131 pins, now passes with 43.5 ps at most. The only clocks item left was the pending row that
+still named it. With that row removed, ``signoff run --only clocks`` on this database passes all 16 items. The tx lane output setup at SS improved from -165 ps to -97 ps. Every other failing item is
 listed in ``signoff/pending``:
 
 .. include:: r10_make_signoff/signoff_summary.txt

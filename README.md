@@ -19,8 +19,8 @@ Not signed off. The RTL is frozen at commit 384a897, with the outline derived fr
 step of commit cf153b5: synthesis, placement, scan, clock trees, global and detailed routing, the ECO stage with
 its route, fill, the GDS, the own checks and the whole `signoff run`. The router and sign-off's drc and routing
 checks report no violations. Sign-off ends in SIGNOFF FAIL: 24 checks pass, slack fails, and electrical and sdc
-are open on their pending rows. Its clocks check fails only because the pending row for the clock-pin slew,
-which now passes, is still listed. Its figures are in `runs/signoff.csv`, and every failing item is in
+are open on their pending rows. Its clocks check failed only because the pending row for the clock-pin slew,
+which now passes, was still listed. With the row removed, `signoff run --only clocks` on r10 passes all 16 items. Its figures are in `runs/signoff.csv`, and every failing item is in
 `signoff/pending`. Every figure rests on the kit's typical-only SRAM views, so all timing and power figures are
 estimates.
 
