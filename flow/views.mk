@@ -1,8 +1,10 @@
 # hand-off views of the final layout
 VIEWS        := $(FLOW_OUT)/views
-VIEW_CORNERS := slow fast
+PYTHON_EXE   ?= python3
+VIEW_CORNERS := slow typical fast
 VIEW_MODES   := func shift
-VIEW_FILES   := $(addprefix $(VIEWS)/mdm,.gds .lef .v .spef) $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdm_$(corner).lib) \
+VIEW_FILES   := $(addprefix $(VIEWS)/mdm,.gds .lef .v .spef _scan.txt) \
+                $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdm_$(corner).lib) \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/mdm_$(mode).sdc)
 
 .PHONY: views
@@ -13,6 +15,7 @@ views: $(VIEW_FILES)
 # the final stage writes the parasitics along with its database
 $(FLOW_OUT)/6_final.spef: $(FLOW_OUT)/6_final.odb ;
 
+# the layout as signed off, with its fill
 $(VIEWS)/mdm.gds: $(FLOW_OUT)/6_final.gds
 	@mkdir -p $(@D)
 	cp $< $@
@@ -32,8 +35,18 @@ $(FLOW_OUT)/stamps/views_lef: $(FLOW_OUT)/6_final.odb flow/views.tcl FORCE
 
 $(VIEWS)/mdm.lef: $(FLOW_OUT)/stamps/views_lef
 	@mkdir -p $(@D) $(FLOW_OUT)/logs
-	VIEW=lef $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_lef.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_lef.log; false)
+	VIEW=lef $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_lef.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_lef.log; rm -f $@; false)
 	@grep '^lef ' $(FLOW_OUT)/logs/views_lef.log
+
+# scan chains traced through the final database for test generation
+$(FLOW_OUT)/stamps/views_scan: $(FLOW_OUT)/6_final.odb scripts/scan_chains.tcl constraints/shift/clocks.sdc FORCE
+	$(content_stamp)
+
+$(VIEWS)/mdm_scan.txt: $(FLOW_OUT)/stamps/views_scan
+	@mkdir -p $(@D) $(FLOW_OUT)/logs
+	SCAN_DB=$(FLOW_OUT)/6_final.odb SCAN_DESCRIPTION=$@ $(OPENROAD) scripts/scan_chains.tcl > $(FLOW_OUT)/logs/views_scan.log 2>&1 \
+	  || (tail -30 $(FLOW_OUT)/logs/views_scan.log; rm -f $@; false)
+	@grep '^scan ' $(FLOW_OUT)/logs/views_scan.log
 
 $(FLOW_OUT)/stamps/views_timing: $(VIEWS)/mdm.v $(VIEWS)/mdm.spef flow/setup.tcl flow/views.tcl $(STAGE_SDC) \
                                  $(wildcard constraints/views/*.sdc) FORCE
@@ -42,8 +55,8 @@ $(FLOW_OUT)/stamps/views_timing: $(VIEWS)/mdm.v $(VIEWS)/mdm.spef flow/setup.tcl
 # a timing model for each corner in a session of its own, then its arcs by port group
 $(VIEWS)/mdm_%.lib: $(FLOW_OUT)/stamps/views_timing
 	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
-	VIEW=$* $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_$*.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_$*.log; false)
-	@! grep -E '^\[WARNING STA-03[0-9]+\] .* not found' $(FLOW_OUT)/logs/views_$*.log || (echo 'a constraint matches nothing'; false)
+	VIEW=$* $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_$*.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_$*.log; rm -f $@; false)
+	@! grep -E '^\[WARNING STA-03[0-9]+\] .* not found' $(FLOW_OUT)/logs/views_$*.log || (echo 'a constraint matches nothing'; rm -f $@; false)
 	VIEW=arcs VIEW_LIB=$@ $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_arcs_$*.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_arcs_$*.log; rm -f $@; false)
 	@sed -n '/^corner /,$$p' $(FLOW_OUT)/logs/views_arcs_$*.log > $(FLOW_OUT)/reports/views_arcs_$*.txt
 
@@ -52,3 +65,4 @@ $(VIEWS)/mdm_%.sdc: $(FLOW_OUT)/stamps/views_timing
 	@mkdir -p $(FLOW_OUT)/logs
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_$*_sdc.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_$*_sdc.log; false)
 	@! grep -E '^\[WARNING STA-03[0-9]+\] .* not found' $(FLOW_OUT)/logs/views_$*_sdc.log || (echo 'a constraint matches nothing'; false)
+

@@ -9,9 +9,73 @@ switch $view {
     read_db $out/6_final.odb
     set block [ord::get_db_block]
     set units [$block getDbUnitsPerMicron]
+    write_abstract_lef -bloat_occupied_layers $out/views_abstract.lef
 
-    # every layer the block uses is closed to the chip's wires, leaving the pins
-    write_abstract_lef -bloat_occupied_layers $views/mdm.lef
+    # supply straps of the grid on M8 and M9, where the chip grid lands
+    set supply_layers {M8 M9}
+    set straps {}
+    foreach net {VDD VSS} {
+      foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+          if {[$box isVia]} continue
+          set layer [[$box getTechLayer] getName]
+          if {$layer ni $supply_layers} continue
+          dict lappend straps $net $layer [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+            format %.3f [expr {$value / double($units)}]
+          }]
+        }
+      }
+    }
+
+    # write_abstract_lef gives the supply pins on the grid's pin layer (M9) alone and obstructs every layer up to
+    # M9, so the supply pins and the obstructions are written here. Signal pins are kept as written
+    set channel [open $out/views_abstract.lef]
+    set abstract [split [read $channel] \n]
+    close $channel
+    set lines {}
+    set skip 0
+    foreach line $abstract {
+      if {[regexp {^  PIN (VDD|VSS)$} $line] || $line eq "  OBS"} {
+        set skip 1
+      } elseif {$skip && ([regexp {^  END (VDD|VSS)$} $line] || $line eq "  END")} {
+        set skip 0
+        continue
+      } elseif {$line eq "END mdm"} {
+        break
+      }
+      if {!$skip} {
+        lappend lines $line
+      }
+    }
+    foreach {net use} {VDD POWER VSS GROUND} {
+      lappend lines "  PIN $net" "    DIRECTION INOUT ;" "    USE $use ;" "    PORT"
+      foreach layer $supply_layers {
+        set boxes {}
+        foreach {strap_layer box} [dict get $straps $net] {
+          if {$strap_layer eq $layer} {
+            lappend boxes $box
+          }
+        }
+        if {![llength $boxes]} {
+          error "$net has no strap on $layer"
+        }
+        lappend lines "      LAYER $layer ;"
+        foreach box [lsort -unique $boxes] {
+          lappend lines "        RECT  [join $box] ;"
+        }
+      }
+      lappend lines "    END" "  END $net"
+    }
+    set die [$block getDieArea]
+    set outline [lmap value [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] {format %.3f [expr {$value / double($units)}]}]
+    lappend lines "  OBS"
+    foreach layer {M1 M2 M3 M4 M5 M6 M7} {
+      lappend lines "    LAYER $layer ;" "     RECT  [join $outline] ;"
+    }
+    lappend lines "  END" "END mdm" "" "END LIBRARY"
+    set channel [open $views/mdm.lef w]
+    puts $channel [join $lines \n]
+    close $channel
 
     # pin shapes as written, by pin
     set shapes {}
@@ -33,7 +97,6 @@ switch $view {
     close $channel
 
     # signal pins on M4 at the west and east edges, M5 at the north and south edges
-    set die [$block getDieArea]
     set width [expr {[$die dx] / double($units)}]
     set height [expr {[$die dy] / double($units)}]
     set sides {}
@@ -63,20 +126,18 @@ switch $view {
       puts [format "lef pins %-9s %4d" $side $count]
     }
 
-    # supply pins must be exactly the M9 straps of the grid
+    # supply pins must be exactly the M8 and M9 straps of the grid
     foreach net {VDD VSS} {
-      set straps {}
-      foreach swire [[$block findNet $net] getSWires] {
-        foreach box [$swire getWires] {
-          if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
-          lappend straps [lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {format %.3f [expr {$value / double($units)}]}]
-        }
+      set pins [lsort [lmap shape [dict get $shapes $net] {
+        list [lindex $shape 0] [lmap value [lrange $shape 1 end] {format %.3f $value}]
+      }]]
+      set grid [lsort [lmap {layer box} [dict get $straps $net] {list $layer $box}]]
+      foreach layer $supply_layers {
+        set layer_count($layer) [llength [lsearch -all -index 0 $pins $layer]]
       }
-      set pins [lmap shape [dict get $shapes $net] {lmap value [lrange $shape 1 end] {format %.3f $value}}]
-      set layers [lsort -unique [lmap shape [dict get $shapes $net] {lindex $shape 0}]]
-      puts [format "lef supply %s: %d pins on %s, %d M9 straps in the grid" $net [llength $pins] [join $layers {, }] [llength $straps]]
-      if {[lsort $straps] ne [lsort $pins] || $layers ne "M9"} {
-        puts "supply pins of $net differ from its M9 straps"
+      puts [format "lef supply %s: %d pins on M8, %d on M9, %d straps in the grid" $net $layer_count(M8) $layer_count(M9) [llength $grid]]
+      if {[lsort -unique $grid] ne $pins} {
+        puts "supply pins of $net differ from its M8 and M9 straps"
         incr faults
       }
     }
@@ -125,9 +186,23 @@ switch $view {
     read_spef $views/mdm.spef
     report_parasitic_annotation
 
+    set name mdm_$view
     set ::clock_tree_built 1
     read_sdc constraints/views/func.sdc
-    write_timing_model -library_name mdm_$view -cell_name mdm $views/mdm_$view.lib
+    write_timing_model -library_name $name -cell_name mdm $views/$name.lib
+
+    # caveats in the library's own comment
+    set channel [open $views/$name.lib]
+    set text [read $channel]
+    close $channel
+    set caveat "Arcs through the SRAM macros rest on their typical-only views at every corner and are estimates.\
+      The arcs carry no on-chip variation and no clock uncertainty, which the chip applies."
+    if {![regsub {comment\s*: "";} $text "comment : \"$caveat\";" text]} {
+      error "no comment attribute in $views/$name.lib"
+    }
+    set channel [open $views/$name.lib w]
+    puts -nonewline $channel $text
+    close $channel
   }
 
   arcs {
@@ -165,7 +240,8 @@ switch $view {
     # port groups and the arcs each port of a group must have
     set groups {
       rx_lane rx_lane* tx_lane tx_lane* tx_fclk tx_fclk
-      emulator {emu_req_* emu_rsp_*} apb apb_p* scan scan_* reset *_rst_n clock *_clk
+      emulator {emu_req_* emu_rsp_*} apb apb_p* scan_in scan_in* scan_out scan_out* scan scan_* reset *_rst_n
+      clock *_clk
     }
     set required {
       rx_lane,input {{rx_clk setup_rising} {rx_clk hold_rising} {rx_clk setup_falling} {rx_clk hold_falling}}
