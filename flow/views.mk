@@ -7,7 +7,7 @@ VIEW_FILES   := $(addprefix $(VIEWS)/mdm,.gds .lef .v .spef _scan.txt) \
                 $(foreach corner,$(VIEW_CORNERS),$(VIEWS)/mdm_$(corner).lib) \
                 $(foreach mode,$(VIEW_MODES),$(VIEWS)/mdm_$(mode).sdc)
 
-.PHONY: views
+.PHONY: views check-views
 views: $(VIEW_FILES)
 	@cat $(foreach corner,$(VIEW_CORNERS),$(FLOW_OUT)/reports/views_arcs_$(corner).txt)
 	@cd $(VIEWS) && ls -l $(notdir $(VIEW_FILES))
@@ -66,3 +66,27 @@ $(VIEWS)/mdm_%.sdc: $(FLOW_OUT)/stamps/views_timing
 	VIEW=$* $(OPENROAD) flow/views.tcl > $(FLOW_OUT)/logs/views_$*_sdc.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/views_$*_sdc.log; false)
 	@! grep -E '^\[WARNING STA-03[0-9]+\] .* not found' $(FLOW_OUT)/logs/views_$*_sdc.log || (echo 'a constraint matches nothing'; false)
 
+# the views against the flat layout: port timing of each model at the slow and fast corners, and the abstract
+# against the stream and the floorplan
+VIEW_CHECK_CORNERS := slow fast
+VIEW_CHECK_FILES   := $(foreach corner,$(VIEW_CHECK_CORNERS),$(FLOW_OUT)/reports/views_check_$(corner).txt) \
+                      $(FLOW_OUT)/reports/views_check_layout.txt
+STA                := sta -no_init -exit -threads $(NUM_CORES)
+
+check-views: $(VIEW_FILES)
+	@mkdir -p $(FLOW_OUT)/logs $(FLOW_OUT)/reports
+	@rm -f $(VIEW_CHECK_FILES)
+	status=0; \
+	for corner in $(VIEW_CHECK_CORNERS); do \
+	  export VIEW_CORNER=$$corner VIEW_FLAT_TABLE=$(FLOW_OUT)/reports/views_flat_$$corner.txt \
+	    VIEW_REPORT=$(FLOW_OUT)/reports/views_check_$$corner.txt; \
+	  VIEW_SIDE=flat VIEW_TABLE=$$VIEW_FLAT_TABLE $(OPENROAD) scripts/check_views.tcl \
+	    > $(FLOW_OUT)/logs/views_check_flat_$$corner.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/views_check_flat_$$corner.log; status=1; continue; }; \
+	  VIEW_SIDE=model VIEW_TABLE=$(FLOW_OUT)/reports/views_model_$$corner.txt $(STA) scripts/check_views.tcl \
+	    > $(FLOW_OUT)/logs/views_check_model_$$corner.log 2>&1 || { tail -20 $(FLOW_OUT)/logs/views_check_model_$$corner.log; status=1; }; \
+	done; \
+	$(PYTHON_EXE) scripts/check_views_layout.py --lef $(VIEWS)/mdm.lef --gds $(VIEWS)/mdm.gds --def $(FLOW_OUT)/6_final.def \
+	  --config signoff/mdm.toml > $(FLOW_OUT)/reports/views_check_layout.txt 2>&1 || status=1; \
+	for file in $(VIEW_CHECK_FILES); do test -s $$file || { echo "$$file missing"; status=1; }; done; \
+	cat $(VIEW_CHECK_FILES) 2>/dev/null; \
+	exit $$status
