@@ -196,7 +196,9 @@ switch $view {
     set text [read $channel]
     close $channel
     set caveat "Arcs through the SRAM macros rest on their typical-only views at every corner and are estimates.\
-      The arcs carry no on-chip variation and no clock uncertainty, which the chip applies."
+      The arcs carry no on-chip variation and no clock uncertainty, which the chip applies. Each arc is the late delay\
+      at this corner, so an early analysis takes tx_fclk later than the flat netlist does, and the tx lanes against\
+      tx_fclk are signed off on the netlist with mdm_func.sdc."
     if {![regsub {comment\s*: "";} $text "comment : \"$caveat\";" text]} {
       error "no comment attribute in $views/$name.lib"
     }
