@@ -224,7 +224,7 @@ if {$side eq "flat"} {
   exit
 }
 
-# The model's checks are single values without on-chip variation, so against the flat run's derates an input's
+# the model's checks are single values without on-chip variation, so against the flat run's derates an input's
 # slack may differ by the derate's spread over its path inside the block, from the pin to the register and along the
 # capture clock. Outputs are derated alike in both. Where a budget counts from a register, the flat run credits the
 # clock path that its register shares with the datum's, which the model cannot, so the limit widens by twice the

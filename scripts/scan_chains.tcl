@@ -170,7 +170,8 @@ if {$traced != $flop_total} {
   error "the chains hold $traced scan flops, the database $flop_total"
 }
 
-# the description, generated from the database by scripts/scan_chains.tcl
+# description for test generation
+set resets [lsort [lmap bterm [$block getBTerms] {expr {[string match *_rst_n [$bterm getName]] ? [$bterm getName] : [continue]}}]]
 set channel [open $description w]
 puts $channel "# scan chains of mdm, traced by scripts/scan_chains.tcl from [file tail $design]"
 puts $channel ""
@@ -178,7 +179,7 @@ puts $channel "test_mode scan_mode 1"
 puts $channel "shift scan_en 1"
 puts $channel "capture scan_en 0"
 puts $channel "test_clock $test_port period_ps $period"
-puts $channel "resets core_rst_n rx_rst_n tx_rst_n emu_rst_n apb_rst_n held 1 while shifting"
+puts $channel "resets [join $resets] held 1 while shifting"
 puts $channel "chains [llength $chains] flops $flop_total"
 puts $channel ""
 puts $channel "# bit counts from scan_in, so bit 0 takes the first value shifted in. Every flop drives the chain from QN,"
