@@ -49,7 +49,7 @@ ci: function coverage proofs place check-floorplan early
 signoff: gds
 	@mkdir -p build/signoff
 	status=0; \
-	for check in check-scan check-clocks check-reset; do \
+	for check in check-scan check-clocks check-reset check-views; do \
 	  $(MAKE) --no-print-directory $$check 2>&1 | tee build/signoff/$$check.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \

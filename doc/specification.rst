@@ -285,7 +285,8 @@ signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
    * - ``core_clk``
      - chip PLL, south pin
      - 0.941 ns
-     - scan multiplexer at the pin, trunk to the core centre, tree, and a clock gate for each macro group
+     - scan multiplexer at the pin, spine to the core centre, H-tree to sixteen taps, a head (gate or buffer) for
+       each cluster of at most 24 registers
      - at most 350 ps
      - 80 ps
    * - ``rx_clk``
@@ -326,6 +327,60 @@ signed off at SS (0.63 V, 100 C) with 5% OCV, and hold also at FF.
      - all domains, through the scan multiplexers, when ``scan_mode`` is high
      -
      -
+
+core_clk tree
+~~~~~~~~~~~~~
+
+``core_clk`` enters at the south edge, where its scan multiplexer drives one BUFx24 beside the pin. A spine runs from
+there to the core centre, and an H-tree of four levels halves the longer side of the core at each level, down to
+sixteen taps at the centres of a 4 by 4 grid of regions. All trunk buffers are BUFx24 in SLVT. Below each tap, every
+register of the region sits behind one head: a clock gate (ICGx4) or, for an ungated register, a BUFx12f that stands
+in for one. A clock gate whose registers spread over several regions is copied into each, and every head drives at
+most 24 registers, so that no register has a tree of its own below its head. The tree builder builds only the short
+tree from each tap to its heads. The macro groups keep their gates and are hung on the tree by arrival (see Macro
+clocks).
+
+The insertion budget at SS, with the delay of each stage, sums to 350 ps.
+
+.. list-table:: core_clk insertion budget at SS
+   :header-rows: 1
+
+   * - Stage
+     - Delay
+     - Arrival
+   * - pin and scan multiplexer
+     - 28 ps
+     - 28 ps
+   * - driver beside the pin
+     - 25 ps
+     - 53 ps
+   * - spine to the centre, 86 um
+     - 61 ps
+     - 114 ps
+   * - H-tree level 1, 83 um
+     - 54 ps
+     - 168 ps
+   * - H-tree level 2, 47 um
+     - 37 ps
+     - 205 ps
+   * - H-tree level 3, 41 um
+     - 33 ps
+     - 238 ps
+   * - H-tree level 4 (tap), 23 um
+     - 28 ps
+     - 266 ps
+   * - tap tree, two levels
+     - 57 ps
+     - 323 ps
+   * - head (gate or buffer)
+     - 22 ps
+     - 345 ps
+   * - wire to the clock pins
+     - 5 ps
+     - 350 ps
+
+The skew budget of 80 ps is taken as 10 ps between taps, 30 ps between the branches of the tap trees, 20 ps between
+heads (gate against buffer, and their loads) and 10 ps on the wires to the clock pins, with 10 ps kept in hand.
 
 Crossings between clocks use one of three structures: an ``mdm_async_fifo`` with Gray pointers, an ``mdm_sync`` on
 a level or on the request and acknowledge of a four-phase handshake, or an ``mdm_reset_sync``.

@@ -85,12 +85,19 @@ foreach domain {core rx tx emu apb} {
 source [file dirname [info script]]/clock_trunks.tcl
 set lane_pins [lane_groups]
 
+# core_clk gets its own trunk and taps, and the tree builder builds the leaves below them and every other clock
+source [file dirname [info script]]/core_tree.tcl
+set tree_nets [build_core_tree]
+foreach domain {rx tx emu apb} {
+  lappend tree_nets {*}[domain_nets $domain]
+}
+
 # trees
 # the tree takes no non-default rule, because timing repair after it can stop on the rule's wires (ODB-0445)
 clock_tree_synthesis -root_buf BUFx24_ASAP7_75t_SL \
   -buf_list {BUFx12f_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL BUFx24_ASAP7_75t_SL} \
   -sink_clustering_enable -sink_clustering_size 30 -sink_clustering_max_diameter 50 -distance_between_buffers 60 \
-  -repair_clock_nets -apply_ndr none -dont_use_dummy_load
+  -repair_clock_nets -apply_ndr none -dont_use_dummy_load -clk_nets [join [lmap net $tree_nets {$net getName}] " "]
 
 report_clock_muxes
 
@@ -164,7 +171,7 @@ set tap_slew_limit 40.0
 
 # long tree nets are split now and again once the macros are hung, since their far pins would miss the clock slew
 # limit once routed
-set fixed_drivers {^((rx|tx)_(trunk|lane|fclk)|\w+_clock_driver$)}
+set fixed_drivers {^((rx|tx)_(trunk|lane|fclk)|\w+_clock_driver$|core_tree_0$|core_tree_[1-3]_)}
 split_slow_nets 45.0 $fixed_drivers
 
 # repair once cloned the emu_clk scan mux, which put the clock on a data net with 740 ps of slew

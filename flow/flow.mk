@@ -102,7 +102,7 @@ final: $(FLOW_OUT)/6_final.odb
 gds: $(FLOW_OUT)/6_final.gds
 
 
-$(FLOW_OUT)/stamps/cts: $(CTS_INPUT) flow/setup.tcl flow/cts.tcl flow/clock_trunks.tcl flow/cts_shift.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/cts: $(CTS_INPUT) flow/setup.tcl flow/cts.tcl flow/clock_trunks.tcl flow/core_tree.tcl flow/cts_shift.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 # functional repair first, then hold on the scan links in shift mode
