@@ -204,6 +204,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router)
      - 56,990
+   * - r19
+     - ac62eb5
+     - global route (trial t6 of the core_clk H-tree, on r17's placement)
+     - 93,355
+     - -2.3
+     - -2.3
+     - -12.3 (fast, emu_clk)
+     - 0
+     - not run
+     - 56,990
 
 Records
 -------
@@ -226,4 +236,5 @@ Records
 - `r16: make signoff on the new TX output cell and the lane trunks <r16_make_signoff.rst>`_
 - `r17: threshold swaps after the ECO route <r17_swap_stage.rst>`_
 - `r18: the ECO without leaf splits and with estimates for changed nets <r18_eco_estimates.rst>`_
+- `r19: core_clk as an H-tree with a head for every cluster of registers <r19_core_tree.rst>`_
 - `mutants and their survivors <mutants.rst>`_
