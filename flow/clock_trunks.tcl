@@ -175,6 +175,12 @@ proc rise_arrival {pin} {
   get_property $pin arrival_max_rise
 }
 
+# mean of both edges at a pin that the clock passes as data, the falling edge taken back by half a period
+proc both_arrival {pin} {
+  set period [get_property [lindex [get_property $pin clocks] 0] period]
+  expr {([get_property $pin arrival_max_rise] + [get_property $pin arrival_max_fall] - $period / 2.0) / 2.0}
+}
+
 proc tap_pins {name} {
   set pins {}
   foreach pin [get_pins -of_objects [get_nets $name] -filter "direction == input"] {
@@ -204,18 +210,31 @@ proc tap_masters {} {
   return $masters
 }
 
-# the master from a list that brings a tap nearest its target, with no pin of the tap slower than tap_slew_limit
+# the master from a list that brings a tap nearest its target, with no pin that the cell drives slower than
+# tap_slew_limit. a swap drops the parasitics of the nets on the cell, and a new estimate of the block takes seconds,
+# so each master is read without them and corrected by the difference at the present master, read with them before
+# the pass (reference, a list of arrival and slew). a delay buffer is judged on its own net, since a tap net over the
+# limit at every drive would leave it at its first master
 set tap_slew_limit 40.0
 
-proc pick_master {inst masters name target arrival_of} {
-  set block [ord::get_db_block]
-  set net [$block findNet $name]
-  set best [$inst getMaster]
-  set best_error [expr {abs([tap_arrival $name $arrival_of] - $target)}]
-  foreach master $masters {
+proc pick_master {inst masters name target arrival_of reference} {
+  set net [[$inst findITerm Y] getNet]
+  set current [$inst getMaster]
+  set readings {}
+  foreach master [lsort -unique [concat $masters [list $current]]] {
     $inst swapMaster $master
-    if {[sink_slew $net] > $::tap_slew_limit} continue
-    set error [expr {abs([tap_arrival $name $arrival_of] - $target)}]
+    dict set readings $master [list [tap_arrival $name $arrival_of] [sink_slew $net]]
+  }
+  lassign $reference arrival slew
+  lassign [dict get $readings $current] raw_arrival raw_slew
+  set shift [expr {$arrival - $raw_arrival}]
+  set slew_scale [expr {$raw_slew > 0.0 ? $slew / $raw_slew : 1.0}]
+  set best $current
+  set best_error [expr {abs($arrival - $target)}]
+  dict for {master reading} $readings {
+    lassign $reading raw_arrival raw_slew
+    if {$raw_slew * $slew_scale > $::tap_slew_limit} continue
+    set error [expr {abs($raw_arrival + $shift - $target)}]
     if {$error < $best_error - 0.2} {
       set best $master
       set best_error $error
@@ -225,11 +244,24 @@ proc pick_master {inst masters name target arrival_of} {
   return $best_error
 }
 
+proc references {names arrival_of} {
+  set block [ord::get_db_block]
+  set values {}
+  foreach name $names {
+    foreach cell [list $name ${name}_delay] {
+      set inst [$block findInst $cell]
+      if {$inst eq "NULL"} continue
+      dict set values $cell [list [tap_arrival $name $arrival_of] [sink_slew [[$inst findITerm Y] getNet]]]
+    }
+  }
+  return $values
+}
+
 # every tap of a set takes the drive that brings its mean arrival nearest a common target: the latest tap at full
 # drive, plus the offset given for that tap. the taps load their branch, so the search runs again until no tap
 # changes. a tap still early at the weakest drive that keeps its pins under the slew limit gets a buffer ahead of
-# it, and the drives of both are searched again
-proc balance_taps {names {offsets {}} {arrival_of edge_arrival}} {
+# it where its name matches delay_names, and the drives of both are searched again
+proc balance_taps {names {offsets {}} {arrival_of edge_arrival} {delay_names .}} {
   set block [ord::get_db_block]
   set masters [tap_masters]
   set delay_masters {}
@@ -258,10 +290,11 @@ proc balance_taps {names {offsets {}} {arrival_of edge_arrival}} {
 
   for {set pass 0} {$pass < 4} {incr pass} {
     set changed 0
+    set reference [references $names $arrival_of]
     dict for {name target} $targets {
       set inst [$block findInst $name]
       set current [$inst getMaster]
-      pick_master $inst $masters $name $target $arrival_of
+      pick_master $inst $masters $name $target $arrival_of [dict get $reference $name]
       if {[$inst getMaster] ne $current} {
         set changed 1
       }
@@ -273,6 +306,7 @@ proc balance_taps {names {offsets {}} {arrival_of edge_arrival}} {
   set delayed {}
   dict for {name target} $targets {
     if {[tap_arrival $name $arrival_of] > $target - 4.0} continue
+    if {![regexp $delay_names $name]} continue
     set inst [$block findInst $name]
     lassign [$inst getLocation] x y
     set input_net [[$inst findITerm A] getNet]
@@ -285,10 +319,11 @@ proc balance_taps {names {offsets {}} {arrival_of edge_arrival}} {
     for {set pass 0} {$pass < 2} {incr pass} {
       foreach name $delayed {
         set target [dict get $targets $name]
-        pick_master [$block findInst ${name}_delay] $delay_masters $name $target $arrival_of
-        pick_master [$block findInst $name] $masters $name $target $arrival_of
+        pick_master [$block findInst ${name}_delay] $delay_masters $name $target $arrival_of [dict get [references $name $arrival_of] ${name}_delay]
+        estimate_parasitics -placement
+        pick_master [$block findInst $name] $masters $name $target $arrival_of [dict get [references $name $arrival_of] $name]
+        estimate_parasitics -placement
       }
-      estimate_parasitics -placement
     }
   }
 

@@ -145,6 +145,27 @@ foreach inst [lindex [tree_cells $rx_root] 0] {
 
 set lane_taps [dict merge [build_trunk rx $lane_pins] [build_trunk tx $lane_pins]]
 
+# tx output stages and port buffers
+# a lane is checked against tx_fclk with no common-path credit, and each cell of the path reads about 17% apart
+# between the early and the late path at the slow corner (derates and pin capacitance ranges), so the output cells
+# and port buffers take the fast flavour to shorten the path. tx_fclk's cell takes the same cells as a lane
+set tx_select_master AO22x2_ASAP7_75t_SL
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[regexp {^u_transmit/(g_lane.*\.u_out|u_fclk)/u_select$} $name]} {
+    $inst swapMaster [[ord::get_db] findMaster $tx_select_master]
+  } elseif {[regexp {^u_transmit/(g_lane.*\.u_out|u_fclk)/u_clock_invert$} $name]} {
+    $inst swapMaster [[ord::get_db] findMaster INVx2_ASAP7_75t_SL]
+  }
+}
+foreach bterm [$block getBTerms] {
+  if {![string match tx_lane* [$bterm getName]] && [$bterm getName] ne "tx_fclk"} continue
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  $buffer setDoNotTouch 0
+  $buffer swapMaster [[ord::get_db] findMaster BUFx4f_ASAP7_75t_SL]
+  $buffer setDoNotTouch 1
+}
+
 # the new clock cells are legalized before the tree is measured, since later moves would shift its arrivals
 detailed_placement
 
@@ -155,11 +176,13 @@ estimate_parasitics -placement
 
 balance_taps [lsearch -all -inline -regexp [dict keys $lane_taps] {^rx_lane\d_(rise|fall)$}]
 
-# tx taps on their rising arrival, since the cells use both edges. fclk_offset (ps) sets tx_fclk's cell against the
-# lanes. the clock is data at these cells, so a slow tap edge slows the cell and the limit is tighter
-set fclk_offset 0.0
-set tap_slew_limit 25.0
-balance_taps [lsearch -all -inline -glob [dict keys $lane_taps] tx_*] [dict create tx_fclk_all $fclk_offset] rise_arrival
+# tx taps on the mean of both edges, since the cells pass both, and by drive alone, since a delay buffer widens the
+# gap between the early and the late path by about a sixth of its delay. fclk_offset (ps) puts tx_fclk's cell after the
+# lanes, between the bits that leave directly and those that leave through the inverter. the clock is data at these
+# cells, so a slow tap edge slows the cell and the limit is tighter
+set fclk_offset 10.0
+set tap_slew_limit 30.0
+balance_taps [lsearch -all -inline -glob [dict keys $lane_taps] tx_*] [dict create tx_fclk_all $fclk_offset] both_arrival {^$}
 set tap_slew_limit 40.0
 
 # long tree nets are split now and again once the macros are hung, since their far pins would miss the clock slew

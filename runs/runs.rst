@@ -204,6 +204,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router)
      - 56,990
+   * - r19
+     - ac62eb5
+     - tree stage trials on r17's stitched database
+     - 89,726 after the tree (T3)
+     - +5.4 (tree stage, SS)
+     - 0
+     - -22.9 (fast, core_clk, as r17's stage)
+     - not run
+     - not run
+     - 56,990
 
 Records
 -------
@@ -226,4 +236,5 @@ Records
 - `r16: make signoff on the new TX output cell and the lane trunks <r16_make_signoff.rst>`_
 - `r17: threshold swaps after the ECO route <r17_swap_stage.rst>`_
 - `r18: the ECO without leaf splits and with estimates for changed nets <r18_eco_estimates.rst>`_
+- `r19: tx lanes against tx_fclk, and the rx lane taps <r19_tx_lanes.rst>`_
 - `mutants and their survivors <mutants.rst>`_
