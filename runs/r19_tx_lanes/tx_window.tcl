@@ -97,11 +97,13 @@ puts $channel "window: a bit may arrive at most 30 ps after and 52 ps before its
 puts $channel [format "%-14s %-5s %-4s %-5s %7s %7s %7s %7s %8s   %7s %7s %7s %7s %8s  %7s" \
   bit clock data check tree cell buffer wire arrival fc_tree fc_cell fc_buf fc_wire fc_arr offset]
 set worst {}
+set failures 0
 foreach port $bits {
   foreach {edge transition} {rise rise rise fall fall fall fall rise} {
     foreach min_max {max min} {
       if {[catch {path_parts $port $edge $transition $min_max} parts]} {
         puts $channel "$port $edge $transition $min_max: $parts"
+        incr failures
         continue
       }
       set data [dict get $parts data]
@@ -124,3 +126,7 @@ dict for {key value} $worst {
   puts $channel [format "%-18s %+7.1f ps  %s" $key {*}$value]
 }
 close $channel
+if {$failures > 0 || [dict size $worst] == 0} {
+  puts "tx window: $failures cases could not be timed"
+  exit 1
+}
