@@ -96,6 +96,14 @@ and -56.1 ps, so for the tx lanes the stage has foretold the route within 2 ps.
      - -9.6, -1.7
      - 158.7 to 168.1, 170.6
 
+A fourth trial (T4) changed at most four taps in a pass, those furthest from their target first, to keep the taps
+of a branch from moving together. Its search had not settled after twelve passes, every rx tap then took a delay
+buffer, and the rx taps read 156.8 ps to 168.1 ps (T3 155.7 ps to 167.1 ps), so it was stopped before the tx taps
+and dropped.
+
+A fifth trial (T5) raised ``fclk_offset`` to 14 ps to centre T3's window, but no drive of tx_fclk's tap came
+nearer its target than T3's (a BUFx4 R at 170.6 ps), so its taps were the same as T3's and it was stopped.
+
 The window that setup and hold use together fell from 112.7 ps to 91.6 to 93.3 ps, against 82 ps. Setup and hold
 cannot both pass at any offset of ``tx_fclk`` in these trials, but centred they would miss by about 5 ps each,
 from r17's -25.6 ps of setup. The rest is mostly the spread of the lane taps (about 9 ps in T1 to T3, where the
@@ -219,7 +227,9 @@ Not done
   route lower than M5.
 - Sign-off was not run, and the tx window was read at SS alone (r17 also missed setup at TT by 7.9 ps).
 - The tx window is still about 10 ps wider than the 82 ps that setup and hold leave, so both checks cannot yet
-  pass together at SS.
+  pass together at SS. T3 leaves ``tx_fclk`` about 4 ps early of the centre (-9.6 ps setup, -1.7 ps hold), and its
+  tap has no finer step without a delay buffer.
+- The lane taps still spread by about 9 ps, because the search moves the taps of a branch together.
 - rx_clk insertion is set by the receive FIFO's gated branches, which were not rebuilt, and the own check fails
   on it as before.
 - The own clock check at the stage reads clock wires at the platform's mean layer, so its TX skew at the stage
