@@ -214,6 +214,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - not run
      - 56,990
+   * - r20
+     - ac62eb5
+     - tree stage trials on r17's stitched database
+     - 89,726 after the tree (T3)
+     - +5.4 (tree stage, SS)
+     - 0
+     - -22.9 (fast, core_clk, as r17's stage)
+     - not run
+     - not run
+     - 56,990
 
 Records
 -------
@@ -237,4 +247,5 @@ Records
 - `r17: threshold swaps after the ECO route <r17_swap_stage.rst>`_
 - `r18: the ECO without leaf splits and with estimates for changed nets <r18_eco_estimates.rst>`_
 - `r19: core_clk as an H-tree with a head for every cluster of registers <r19_core_tree.rst>`_
+- `r20: tx lanes against tx_fclk, and the rx lane taps <r20_tx_lanes.rst>`_
 - `mutants and their survivors <mutants.rst>`_
