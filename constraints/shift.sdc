@@ -8,6 +8,7 @@ source constraints/electrical.sdc
 source constraints/derates.sdc
 
 source /opt/signoff/sdc.tcl
+set tester [at_mean_arrival scan_clk]
 source constraints/shift/scan.sdc
 source constraints/shift/ports.sdc
 source constraints/shift/resets.sdc

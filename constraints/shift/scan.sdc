@@ -1,9 +1,8 @@
-set scan_outside [at_mean_arrival scan_clk]
-
-set_input_delay {*}$scan_outside -min 0 [get_ports scan_in*]
-set_input_delay {*}$scan_outside -max 3000 [get_ports scan_in*]
-set_output_delay {*}$scan_outside -min 0 [get_ports scan_out*]
-set_output_delay {*}$scan_outside -max 3000 [get_ports scan_out*]
+# scan ports
+set_input_delay {*}$tester -min 0 [get_ports scan_in*]
+set_input_delay {*}$tester -max 3000 [get_ports scan_in*]
+set_output_delay {*}$tester -min 1000 [get_ports scan_out*]
+set_output_delay {*}$tester -max 3000 [get_ports scan_out*]
 
 # scan_en is held high, so no scan flop takes its D input here, and those paths are timed in func mode
 set_false_path -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == D"]
