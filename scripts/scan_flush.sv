@@ -6,6 +6,7 @@ module scan_flush;
   localparam int MARKER = 13;
 
   logic              scan_clk;
+  logic              scan_en;
   logic [CHAINS-1:0] scan_in;
   wire  [CHAINS-1:0] scan_out;
 
@@ -15,6 +16,9 @@ module scan_flush;
   int    cycles;
   int    longest;
   int    failures;
+  int    scan_en_errors;
+  int    shift_edges;
+  bit    shifting;
   int    value;
   logic  expected;
 
@@ -32,10 +36,20 @@ module scan_flush;
     .apb_rst_n(1'b1),
     .scan_clk(scan_clk),
     .scan_mode(1'b1),
-    .scan_en(1'b1),
+    .scan_en(scan_en),
     .scan_in(scan_in),
     .scan_out(scan_out)
   );
+
+  // the shift-mode constraints cut the D and ENA pins because scan_en is high, so every shift edge checks it
+  always @(posedge scan_clk) begin : scan_en_high
+    shift_edges += shifting;
+    if (shifting && scan_en !== 1'b1) begin
+      if (scan_en_errors < 4)
+        $display("scan flush: scan_en %b at a shift edge at %0.3f ns", scan_en, $realtime);
+      scan_en_errors++;
+    end
+  end
 
   // eight ones, the chain number and a zero, then 0011 repeated
   function automatic logic stream_bit(int chain, int k);
@@ -66,9 +80,13 @@ module scan_flush;
       checked[i] = 0;
     end
     cycles = longest + MARKER + 32;
+    scan_en_errors = 0;
+    shift_edges = 0;
 
     // each cycle: rising edge, falling edge, new scan_in, then scan_out sampled before the next rising edge
     scan_clk = 1'b0;
+    scan_en = 1'b1;
+    shifting = 1'b1;
     scan_in = '0;
     for (int k = 0; k < cycles; k++) begin
       if (k > 0) begin
@@ -96,7 +114,9 @@ module scan_flush;
       #1;
     end
 
-    failures = 0;
+    shifting = 1'b0;
+    failures = scan_en_errors + (shift_edges != cycles - 1);
+    $display("scan flush: scan_en high at %0d of %0d shift edges", shift_edges - scan_en_errors, cycles - 1);
     for (int i = 0; i < CHAINS; i++) begin
       $display("scan chain %0d: length %0d, %0d bits checked, %0d errors", i, length[i], checked[i], errors[i]);
       failures += errors[i];

@@ -94,7 +94,12 @@ close $file
 
 set passed 0
 set chains_clean 0
+set scan_en_held 0
 foreach line [split $log \n] {
+  if {[regexp {^scan flush: scan_en high at ([0-9]+) of ([0-9]+) shift edges$} $line -> high edges]} {
+    puts $line
+    set scan_en_held [expr {$edges > 0 && $high == $edges}]
+  }
   if {[regexp {^scan chain ([0-9]+): length ([0-9]+), ([0-9]+) bits checked, ([0-9]+) errors$} $line -> chain flops bits count]} {
     puts $line
     if {$count == 0 && $bits > 0 && $flops == [dict get $lengths $chain]} {
@@ -107,8 +112,8 @@ foreach line [split $log \n] {
     set passed 1
   }
 }
-if {$status != 0 || !$passed || $chains_clean != 16} {
+if {$status != 0 || !$passed || $chains_clean != 16 || !$scan_en_held} {
   puts [exec tail -5 $work/vvp.log]
-  error "scan flush failed: $chains_clean of 16 chains shift clean"
+  error "scan flush failed: $chains_clean of 16 chains shift clean, scan_en [expr {$scan_en_held ? {held} : {not held}}] high"
 }
-puts "scan flush: all 16 chains shift clean"
+puts "scan flush: all 16 chains shift clean with scan_en high"

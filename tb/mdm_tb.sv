@@ -221,6 +221,12 @@ module mdm_tb;
     end
   end
 
+  // the functional constraints cut hold to every SI pin because scan_en is low, so every run checks it
+  always @(posedge core_clk) begin : scan_en_low
+    if (scan_en !== 1'b0 || scan_mode !== 1'b0)
+      error($sformatf("scan_en %b and scan_mode %b at %0.3f ns, expected both low", scan_en, scan_mode, $realtime));
+  end
+
   // Every lane bit must leave on the tx_clk edge that moves tx_fclk, because the constraints time the lanes
   // against tx_fclk with a multicycle of 0 for setup and -1 for hold. A lane change stays open until a tx_fclk
   // change in the same time step closes it.

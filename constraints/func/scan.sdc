@@ -1,4 +1,5 @@
-# scan_en is held low, so no flop captures SI. Only hold is cut, which keeps the bound on chain links that enter another domain
+# scan_en is held low, so no flop captures SI. Only hold is cut, which keeps the bound on chain links that enter another
+# domain. The testbench checks scan_en low at every core_clk edge of every run (scan_en_low in tb/mdm_tb.sv)
 set_false_path -hold -to [get_pins -hierarchical */SI]
 
 # one chain passes from apb_clk to emu_clk through a lockup latch, and no functional path does, so this bound is that link's alone
