@@ -409,20 +409,29 @@ if {[tcl::mathop::+ {*}$chain_lengths] != $flop_count || $longest - $shortest > 
   error "scan chains are not balanced over every scan flop"
 }
 
-# each scan input meets a buffer, as the functional inputs do
+# each scan input meets a buffer, as the functional inputs do, and a hold buffer beside it. The tester may change
+# scan_in at the mean scan_clk arrival, so a first flop on a late branch gets this delay ahead of any hold repair,
+# which would otherwise pad the port's path alone and can lose a few ps to the later stages
 set port_buffer [$db findMaster BUFx4_ASAP7_75t_R]
+set hold_buffer [$db findMaster HB4xp67_ASAP7_75t_R]
 for {set i 0} {$i < $chain_count} {incr i} {
   set scan_in [$block findBTerm scan_in\[$i\]]
   set port_net [$scan_in getNet]
-  set buffer [odb::dbInst_create $block $port_buffer input_scan_in_$i]
   set buffered_net [odb::dbNet_create $block scan_in_buffered_$i]
   foreach iterm [$port_net getITerms] {
     $iterm connect $buffered_net
   }
-  [$buffer findITerm A] connect $port_net
-  [$buffer findITerm Y] connect $buffered_net
-  $buffer setLocation [expr {$port_x(in,$i) - [[$buffer getMaster] getWidth] / 2}] [expr {$port_y(in,$i) + 2 * $units_per_micron}]
-  $buffer setPlacementStatus PLACED
+  set input_net [odb::dbNet_create $block scan_in_input_$i]
+  set y [expr {$port_y(in,$i) + 2 * $units_per_micron}]
+  foreach {name master net_in net_out} [list input_scan_in_$i $port_buffer $port_net $input_net \
+                                             scan_in_hold_$i $hold_buffer $input_net $buffered_net] {
+    set buffer [odb::dbInst_create $block $master $name]
+    [$buffer findITerm A] connect $net_in
+    [$buffer findITerm Y] connect $net_out
+    $buffer setLocation [expr {$port_x(in,$i) - [$master getWidth] / 2}] $y
+    $buffer setPlacementStatus PLACED
+    incr y [expr {2 * $units_per_micron}]
+  }
 }
 
 # every scan flop shifts on scan_en
