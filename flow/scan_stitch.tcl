@@ -44,6 +44,21 @@ proc clock_domain {inst} {
   error "clock of [$inst getName] does not trace back to a scan clock mux"
 }
 
+# clock gate of each scan flop, the first ICG on its clock path, or the domain's root for an ungated flop
+proc clock_gate {inst} {
+  set net [[$inst findITerm CLK] getNet]
+  while {$net ne "NULL"} {
+    set driver [driver_of $net]
+    if {$driver eq ""} break
+    switch -glob [[$driver getMaster] getName] {
+      BUF* - INV* {set net [[$driver findITerm A] getNet]}
+      ICG* {return [$driver getName]}
+      default break
+    }
+  }
+  return root
+}
+
 # units: a flop, or a synchronizer's two stages, which stay adjacent so that no chain ends on a first stage
 set flop_count 0
 set sync_stages [dict create]
@@ -74,6 +89,7 @@ foreach unit [array names unit_insts] {
     }
   }
   set unit_group($unit) $group
+  set unit_gate($unit) [clock_gate $first]
   lassign [$first getLocation] unit_x($unit) unit_y($unit)
   dict lappend groups $group $unit
 }
@@ -290,6 +306,59 @@ if {[llength $chains] != $chain_count} {
   error "built [llength $chains] chains, expected $chain_count"
 }
 
+# within each run of one domain and edge, the units of a clock gate follow each other in nearest-neighbour order,
+# and the next gate is the one with the unit nearest to the last. the tree stage clusters a gate's flops by location,
+# so neighbours of one gate mostly share a leaf buffer and their shift links need little or no hold padding
+proc gate_order {units x y} {
+  global unit_gate unit_x unit_y
+  set gates [dict create]
+  foreach unit $units {
+    dict lappend gates $unit_gate($unit) $unit
+  }
+  set order {}
+  while {[dict size $gates] > 0} {
+    set best ""
+    set best_distance 0
+    dict for {gate members} $gates {
+      foreach unit $members {
+        set distance [expr {abs($unit_x($unit) - $x) + abs($unit_y($unit) - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+          set best $gate
+          set best_distance $distance
+        }
+      }
+    }
+    set path [nearest_order [dict get $gates $best] $x $y]
+    dict unset gates $best
+    set order [concat $order $path]
+    set x $unit_x([lindex $path end])
+    set y $unit_y([lindex $path end])
+  }
+  return $order
+}
+
+set gate_chains {}
+foreach chain $chains {
+  set x $unit_x([lindex $chain 0])
+  set y $unit_y([lindex $chain 0])
+  set order {}
+  set run {}
+  foreach unit [concat $chain [list ""]] {
+    if {[llength $run] > 0 && ($unit eq "" || $unit_group($unit) ne $unit_group([lindex $run 0]))} {
+      set path [gate_order $run $x $y]
+      set order [concat $order $path]
+      set x $unit_x([lindex $path end])
+      set y $unit_y([lindex $path end])
+      set run {}
+    }
+    if {$unit ne ""} {
+      lappend run $unit
+    }
+  }
+  lappend gate_chains $order
+}
+set chains $gate_chains
+
 # chain i goes to the scan_in pin i in west to east order of their first flops
 set starts {}
 set k 0
@@ -328,7 +397,9 @@ for {set i 0} {$i < $chain_count} {incr i} {
     $scan_in connect $previous_net
   }
   set previous_group ""
+  set previous_gate ""
   set previous_inst ""
+  set gate_changes 0
   set latches 0
   set lines {}
   set domains {}
@@ -356,6 +427,10 @@ for {set i 0} {$i < $chain_count} {incr i} {
     if {$group ne $previous_group} {
       lappend domains [join $group]
     }
+    if {$previous_gate ne "" && $unit_gate($unit) ne $previous_gate} {
+      incr gate_changes
+    }
+    set previous_gate $unit_gate($unit)
     foreach inst $unit_insts($unit) {
       lassign [$inst getLocation] next_x next_y
       incr wire [expr {abs($next_x - $x) + abs($next_y - $y)}]
@@ -394,9 +469,9 @@ for {set i 0} {$i < $chain_count} {incr i} {
 
   incr wire [expr {abs($port_x(out,$i) - $x) + abs($port_y(out,$i) - $y)}]
   set wire [expr {round(double($wire) / $units_per_micron)}]
-  puts $report "chain $i flops $flops latches $latches wire $wire domains [join $domains ,]"
+  puts $report "chain $i flops $flops latches $latches wire $wire gate_changes $gate_changes domains [join $domains ,]"
   puts $report [join $lines \n]
-  puts "scan chain $i: $flops flops, $latches lockup latches, $wire um, [join $domains {, }]"
+  puts "scan chain $i: $flops flops, $latches lockup latches, $wire um, $gate_changes gate changes, [join $domains {, }]"
   lappend chain_lengths $flops
   incr latch_total $latches
 }
