@@ -393,7 +393,13 @@ Scan
 In shift mode all domains run from ``scan_clk`` at 100 MHz, ``scan_mode`` bypasses the reset synchronizers, and the
 clock gates take ``scan_en`` on their test enable. Functional flops use synchronous resets, because ASAP7 scan
 flops have no asynchronous reset. The 16 chains are stitched by location after placement, grouped by clock domain
-and edge, with a lockup latch where a chain changes domain, and are balanced over all scan flops.
+and edge, with a lockup latch where a chain changes domain, and are balanced over all scan flops. Inside a chain,
+the flops of one clock gate follow each other by location, because the tree gives each gate's flops their own
+branches, clustered by location, and neighbours on one leaf buffer need little hold padding in shift.
+
+The tester drives every input, the raw resets included, 0 to 3 ns after the mean ``scan_clk`` arrival at the
+registers, and strobes every output from 3 ns to 1 ns before the next edge. Each ``scan_in`` passes a port buffer
+and a hold buffer before its first flop, which gives hold margin where the first flop sits on a late branch.
 
 Request pipeline
 ----------------
