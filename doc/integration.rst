@@ -205,18 +205,21 @@ The block has 16 scan chains, balanced over all its scan flops.
 
 In scan mode the raw resets bypass the synchronizers, and the test controller holds them high unless a pattern
 needs them. Shift timing assumes the tester window below, counted from the mean ``scan_clk`` arrival at the
-registers, for every port.
+registers.
 
 .. list-table::
    :header-rows: 1
 
    * - Ports
      - Tester timing in shift mode
-   * - inputs, ``scan_in`` and the raw resets included
+   * - inputs, ``scan_in`` included
      - change 0 to 3 ns after the rising ``scan_clk`` edge
+   * - raw resets
+     - held high while the chains shift
    * - outputs, ``scan_out`` included
      - strobed 3 ns before the next rising edge, strobe held for 2 ns
- In functional operation ``scan_mode`` and ``scan_en`` must be tied or driven low. The scan netlist and
+
+In functional operation ``scan_mode`` and ``scan_en`` must be tied or driven low. The scan netlist and
 the ``shift`` constraints give the chain order and the shift timing. Only the two modes ``func`` and ``shift`` are
 constrained.
 

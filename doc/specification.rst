@@ -397,9 +397,10 @@ and edge, with a lockup latch where a chain changes domain, and are balanced ove
 the flops of one clock gate follow each other by location, because the tree gives each gate's flops their own
 branches, clustered by location, and neighbours on one leaf buffer need little hold padding in shift.
 
-The tester drives every input, the raw resets included, 0 to 3 ns after the mean ``scan_clk`` arrival at the
-registers, and strobes every output from 3 ns to 1 ns before the next edge. Each ``scan_in`` passes a port buffer
-and a hold buffer before its first flop, which gives hold margin where the first flop sits on a late branch.
+The tester drives every data input 0 to 3 ns after the mean ``scan_clk`` arrival at the registers, strobes every
+output from 3 ns to 1 ns before the next edge, and holds the raw resets high while the chains shift. Each
+``scan_in`` passes a port buffer and a hold buffer before its first flop, which gives hold margin where the first
+flop sits on a late branch.
 
 Request pipeline
 ----------------
