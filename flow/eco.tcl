@@ -126,6 +126,13 @@ foreach net [dict keys $slow_nets] {
 }
 puts "eco clock leaf nets split: $split, driver copies: $copies"
 
+# placement estimates under the extraction, which is read again. nets new since the route and every net that the
+# repair below changes get a Steiner estimate in place of no wire, which left r16's hold buffers without their
+# routed load. a split leaf net keeps its routed parasitics until the ECO route. the estimate follows the split,
+# since the repair stops (EST-0104) on a net edited between an estimate and itself
+estimate_parasitics -placement
+read_parasitics $out/6_route.spef
+
 # repair as at global route, with the lanes left out
 set_false_path -to [get_ports tx_lane*]
 # scan_mode and scan_en are held constant in this mode, so their case analysis is lifted while the nets are buffered
