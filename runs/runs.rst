@@ -204,6 +204,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router)
      - 56,990
+   * - r19
+     - ac62eb5
+     - ECO with placement estimates for its new nets on r16's routed database, routed and swapped
+     - 106,097 after the swap stage
+     - -1.7 (slow, ECO route); met after the swap stage
+     - -1.7
+     - -1.3 (slow, ECO route); met after the swap stage
+     - 0
+     - 0 (router)
+     - 56,990
 
 Records
 -------
@@ -226,4 +236,5 @@ Records
 - `r16: make signoff on the new TX output cell and the lane trunks <r16_make_signoff.rst>`_
 - `r17: threshold swaps after the ECO route <r17_swap_stage.rst>`_
 - `r18: the ECO without leaf splits and with estimates for changed nets <r18_eco_estimates.rst>`_
+- `r19: placement estimates for the ECO's new nets, in the flow <r19_eco_estimates_flow.rst>`_
 - `mutants and their survivors <mutants.rst>`_
