@@ -1,9 +1,9 @@
 r19: placement estimates for the ECO's new nets, in the flow
 =============================================================
 
-The ECO stage repairs timing on the extraction of the first route. Until now every net that the functional
-session made or reconnected, the split copies of slow clock leaves, the slew buffers and the hold buffers, had no
-parasitics at all. r16's functional log warns three times, once before each repair, with
+The ECO stage repairs timing on the extraction of the first route. Until now every net made since that route
+(the shift session's hold buffers, the split copies of slow clock leaves, the slew and hold buffers of the
+functional session) had no parasitics in the functional repair. r16's functional log warns three times, once before each repair, with
 ``[WARNING EST-0027] no estimated parasitics. Using wire load models.``, and the kit has no wire load model, so
 those nets were timed without wire. r18 showed that placement estimates under the extraction give hold buffers
 that hold after the ECO route, but it also left out the clock leaf split.
@@ -50,26 +50,37 @@ stage made 70 swaps on 67 cells and left no setup or hold endpoint below 0 at SS
    * - Flow report, core_clk unless named
      - r16 after the ECO route
      - r19 after the ECO route
-     - r19 after the swap stage
+     - r17 after fill and extraction
+     - r19 after fill and extraction
    * - setup at SS
      - -4.5 ps on 2 endpoints
      - -1.7 ps on 1 endpoint
-     - met
+     - +5.8 ps
+     - +8.2 ps
    * - hold at SS
      - -1.7 ps on 4 endpoints
      - -1.3 ps on 3 endpoints
-     - met
+     - +5.4 ps
+     - +5.1 ps
    * - hold at FF
      - -3.5 ps on 1 endpoint
      - +11.9 ps (rx_clk +4.7 ps)
-     - met
+     - +6.7 ps (rx_clk +2.8 ps)
+     - +11.9 ps (rx_clk +3.7 ps)
    * - pins over 320 ps of slew
      - 6, up to 339.6 ps
      - 3, up to 338.9 ps
      - none
+     - none
+   * - threshold swaps
+     - none
+     - none
+     - 67 on 63 cells
+     - 70 on 67 cells
    * - cells
      - 106,092
      - 106,097
+     - 106,092
      - 106,097
 
 The flow report after the ECO route:
@@ -77,16 +88,28 @@ The flow report after the ECO route:
 .. include:: r19_eco_estimates_flow/eco_timing.txt
    :literal:
 
+``make final`` then added fill, extracted again and wrote the final database. Its flow report:
+
+.. include:: r19_eco_estimates_flow/final_timing.txt
+   :literal:
+
 The one setup miss after the route is ``u_response/read_chunk[3]`` to ``packed_flit[64]`` on the packer (-1.66 ps),
-the path that r16 and r18 also missed on. The next four ``packed_flit`` endpoints have 0.3 to 3.9 ps. Two of the
+where r18 missed too. r16 missed on ``u_receive/crc_error`` and ``u_miss/search_held[2]`` instead. The next four
+``packed_flit`` endpoints have 0.3 to 3.9 ps. Two of the
 three slew misses (``u_datapath/_4922_/B1`` and ``hold23190/Y``) are r16's, at a hold buffer and the gate it drives.
 FF hold on core_clk reads +11.9 ps, as in r18, while SS hold is about where r16 left it. One run on one route
-cannot separate the estimate's share from the route's own spread. The tx lane rows against ``tx_fclk`` are outside the ECO and the swap stage.
+cannot separate the estimate's share from the route's own spread. The tx lane rows against ``tx_fclk`` are left out
+of the ECO and the swap stage alike.
 
 Not checked
 -----------
 
-Sign-off was not run on this database, so the table holds flow figures only. Shift-mode hold after the ECO route
-was not read, since the flow reports time only the functional mode. The shift session's database is r16's, but
-the functional ECO and the route moved cells and wires around it. TT was not read. The clock-pin slew after the
+Sign-off was not run on this database, so the table holds flow figures only. The tx lane rows against
+``tx_fclk`` (-106.0 ps setup and -4.0 ps hold at SS in the flow report, which mixes both corners) are not the
+sign-off figures. The flow reports time only the functional mode, so shift-mode hold was read in a
+session of its own on the final database and its extraction, with the shift SDC and the shift session's register
+libraries. With the outputs left out, no path is within 20 ps of hold at SS, and the worst at FF is +1.6 ps at
+``u_response/g_line[1].line_data[142]``'s scan input (the same session on r17's final database: -0.2 ps there,
+on 1 endpoint). The outputs against the placeholder shift budgets read -207.7 ps at SS (r17: -205.4 ps), the
+pending row of sign-off. This reading is not sign-off's, which times one corner a session. TT was not read. The clock-pin slew after the
 route was not read on this run. Every figure rests on the typical-only SRAM views and is an estimate.
