@@ -206,11 +206,11 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 56,990
    * - r19
      - ac62eb5
-     - ECO with placement estimates for its new nets on r16's routed database, routed and swapped
-     - 106,097 after the swap stage
-     - -1.7 (slow, ECO route); met after the swap stage
-     - -1.7
-     - -1.3 (slow, ECO route); met after the swap stage
+     - ECO with placement estimates for its new nets on r16's routed database, up to the final database
+     - 106,097 final
+     - +8.2 (flow report, SS); -1.7 after the ECO route
+     - 0
+     - +3.7 (fast, rx_clk); -1.3 (slow) after the ECO route
      - 0
      - 0 (router)
      - 56,990
