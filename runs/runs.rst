@@ -224,6 +224,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - not run
      - not run
      - 56,990
+   * - r21
+     - ac62eb5
+     - ECO with placement estimates for its new nets on r16's routed database, up to the final database
+     - 106,097 final
+     - +8.2 (flow report, SS); -1.7 after the ECO route
+     - 0
+     - +3.7 (fast, rx_clk); -1.3 (slow) after the ECO route
+     - 0
+     - 0 (router)
+     - 56,990
 
 Records
 -------
@@ -248,4 +258,5 @@ Records
 - `r18: the ECO without leaf splits and with estimates for changed nets <r18_eco_estimates.rst>`_
 - `r19: core_clk as an H-tree with a head for every cluster of registers <r19_core_tree.rst>`_
 - `r20: tx lanes against tx_fclk, and the rx lane taps <r20_tx_lanes.rst>`_
+- `r21: placement estimates for the ECO's new nets, in the flow <r21_eco_estimates_flow.rst>`_
 - `mutants and their survivors <mutants.rst>`_
