@@ -4,8 +4,8 @@ Design review
 The plan of the block was reviewed against its requirements by working concrete cases through it: area and pin
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Each row below is a fault found with its failing case, and the fix now in the specification.
-R13 to R17 are cases found later, whose fixes changed the architecture, and R18 to R21 are faults found by
-the protocol models and the testbench. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
+R13 to R17 are cases found later, whose fixes changed the architecture, R18 to R21 are faults found by
+the protocol models and the testbench, and R22 to R29 are faults found while closing the layout. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
 *Protocol models*.
 
 .. list-table::
@@ -172,3 +172,58 @@ the protocol models and the testbench. The last column names the test or run tha
      - A core reset reaches the emulator FIFOs through a synchronizer. The APB slave starts a transfer from its
        access phase when it missed the setup phase.
      - ``test=core_reset``, ``test=resets``, ``test=apb_reset``
+   * - R22
+     - In shift mode a ``set_max_delay`` of 940 ps on the raw resets also bounded their paths to the outputs, so
+       ``core_rst_n`` to ``emu_rsp_ready`` missed the shift output budget by 3.09 ns (r17).
+     - medium
+     - The tester holds the resets high while the chains shift, so the shift constraints hold them high by case
+       analysis, and the scan flush ties them high.
+     - sign-off sdc and slack in shift mode (r22), ``make check-scan``
+   * - R23
+     - Hold at FF from ``scan_in[11]`` to its first scan flop missed by 1.6 ps (r17).
+     - low
+     - Each ``scan_in`` passes a BUFx4 and an HB4xp67 hold buffer, placed by the scan stage.
+     - sign-off hold in shift mode at FF (r22)
+   * - R24
+     - The false paths to the SI pins in the functional mode and to the D and ENA pins in shift mode rest on the
+       case analysis of ``scan_en``, which no test checked.
+     - medium
+     - The testbench checks ``scan_en`` and ``scan_mode`` low at every ``core_clk`` edge (``scan_en_low``), and
+       the scan flush checks ``scan_en`` high at every shift edge (``scan_en_high``).
+     - sign-off bench, ``make check-scan``
+   * - R25
+     - core_clk gates stood beside their enable logic, up to 60 um from their registers, and the tree builder grew
+       up to six stages below each, so core_clk spread over 241.4 ps with 632.1 ps of insertion at SS (r17).
+     - high
+     - A spine and an H-tree to sixteen taps, and a gate copy or a buffer at the centre of every cluster of at most
+       24 registers (see the specification's clocking section).
+     - r19, own clock check (r22)
+   * - R26
+     - The tx and rx tap search read each drive without its wire parasitics, which swapMaster drops, so every
+       drive read about 12 ps early, and a delay buffer's slew was judged on the wrong net. rx lane 6 kept a
+       BUFx2 delay buffer and spread over 23.0 ps at SS (r17).
+     - medium
+     - The search reads each drive with its parasitics and judges a delay buffer on its own net. The tx output
+       cells and port buffers take the fast flavour, the same for the lanes and ``tx_fclk``.
+     - r20, own clock check and sign-off output timing (r22)
+   * - R27
+     - Scan chains ran in location order across clock gates, 11,649 links between different gates, which needed
+       8,666 shift-mode hold buffers after the tree stage (r16).
+     - medium
+     - Within each run of one clock domain and edge, the chain takes the flops of one gate after another, in
+       location order.
+     - shift-mode hold buffers after the tree stage (r22)
+   * - R28
+     - The ECO repaired new and changed nets without parasitics (EST-0027), so hold buffers it placed were judged
+       without their wires.
+     - medium
+     - The ECO estimates parasitics from placement and then reads the route's extraction again, so only new and
+       changed nets take the estimate.
+     - r21, r22
+   * - R29
+     - A Liberty model carries one late delay per arc, so it puts the early ``tx_fclk`` edge about 13 ps late at
+       SS and reads the tx lane setup 15.3 ps better than the netlist.
+     - medium
+     - Open in the model. The tx lanes against ``tx_fclk`` are timed on the netlist with ``mdm_func.sdc``, as the
+       integration notes say.
+     - ``make check-views`` (r22)
