@@ -396,6 +396,12 @@ at least *I* + hold + 8 ps. The data delay must therefore track the clock insert
 paths scale together between corners. Hold at FF is the binding case, and the insertion is kept low to keep the
 delay padding short.
 
+The capture trunk runs from the scan multiplexer at the pin through one BUFx24 to two branch buffers, each feeding
+the taps of four lanes, one tap for the rising and one for the falling capture flops of each lane. Each tap takes
+the drive, and where needed a delay buffer ahead of it, that brings its flops to a common arrival. The budget to the
+latest capture flop at SS is 42 ps for the pin and multiplexer, 33 ps for the trunk buffer, 37 ps for the branch
+buffer and 40 ps for the tap and its wire, 152 ps in all, which leaves 28 ps of the 180 ps limit for the route.
+
 TX output
 ~~~~~~~~~
 
