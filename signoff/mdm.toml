@@ -56,12 +56,6 @@ modes = ["func"]
 reason = "each raw reset, alone or ANDed with core_rst_n where a domain pair shares it, clears a two-flop reset synchronizer in every domain that uses it and is released through that synchronizer"
 
 [[crossing]]
-scheme = "other"
-from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "emu_rst_n", "apb_rst_n"]
-modes = ["shift"]
-reason = "scan_mode bypasses the reset synchronizers, so the raw resets reach the registers directly and the tester holds them while the chains shift"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_receive.u_fifo.wr_gray", "u_receive.u_fifo.wr_binary[3]", "u_receive.u_fifo.rd_gray", "u_receive.u_fifo.rd_binary[3]",
         "u_transmit.u_fifo.wr_gray", "u_transmit.u_fifo.wr_binary[2]", "u_transmit.u_fifo.rd_gray",
