@@ -234,6 +234,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router)
      - 56,990
+   * - r22
+     - ac62eb5
+     - make signoff from an empty build folder at 5039d10, routed, sign-off (release 1.0)
+     - 94,563 final
+     - +11.4 (flow report, SS)
+     - 0
+     - +7.3 (fast, rx_clk)
+     - 0
+     - 0 (router and sign-off drc)
+     - 56,990
 
 Records
 -------
@@ -259,4 +269,5 @@ Records
 - `r19: core_clk as an H-tree with a head for every cluster of registers <r19_core_tree.rst>`_
 - `r20: tx lanes against tx_fclk, and the rx lane taps <r20_tx_lanes.rst>`_
 - `r21: placement estimates for the ECO's new nets, in the flow <r21_eco_estimates_flow.rst>`_
+- `r22: make signoff from an empty build folder for release 1.0 <r22_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_

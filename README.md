@@ -5,7 +5,7 @@ eight DDR lanes each way, serves tagged 64-byte reads and full-line writes from 
 cache, and fetches and writes back lines over a 125 MHz emulator port. It is built in ASAP7 at a 1.0625 GHz core
 clock as a flat hard macro with 23 SRAM macros, and the chip holds two copies of it.
 
-![Routed block, run r17, M2 to M5: the data banks in four columns east of centre with channels between the rows, the line buffers north of centre, the tags and the OTT on the south side](runs/r17_swap_stage/routed.png)
+![Routed block, run r22, M2 to M5: the data banks in four columns east of centre with channels between the rows, the line buffers north of centre, the tags and the OTT on the south side](runs/r22_release/routed.png)
 
 The specification is in [doc/](doc/index.rst): the interface seen at the ports and registers, the
 specification with its floorplan and clocking, the microarchitecture, integration notes, the protocol models
@@ -13,23 +13,24 @@ and the review table. Run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Not signed off. The RTL was frozen at commit 384a897, with the outline derived from it in the specification
-(core 301.968 um by 188.730 um, die 306.288 um by 193.050 um). After the freeze, commit ac62eb5 rebuilt the TX
-output cell, with r10's tx lane misses as the reason (run r12), and the outline stays frozen.
+Release 1.0 is commit 8e0806a, and it is not signed off. Its flow, constraints and RTL are those of commit
+5039d10, from which run r22 built every result. The RTL was frozen at commit 384a897, with the outline
+derived from it in the specification (core 301.968 um by 188.730 um, die 306.288 um by 193.050 um). After the
+freeze, commit ac62eb5 rebuilt the TX output cell, with r10's tx lane misses as the reason (run r12), and the
+outline stays frozen.
 
-The figures below come from run r17 unless the table says otherwise. `make signoff` at commit 703e21d built every
-result from an empty build folder (r16): synthesis, placement, scan, the tree stage with its rx and tx lane
-trunks, global and detailed routing, the ECO stage with its route, fill, the GDS, the own checks and the whole
-`signoff run`. r17 is `make signoff` at commit b9b168f on the same build folder, which reran only the stages whose
-inputs had changed: the new threshold swap stage after the ECO route, fill and extraction, the GDS, the own checks
-and the sign-off run. The router and sign-off's drc and routing checks report no violations.
-Sign-off ends in SIGNOFF OPEN: 26 checks pass, and slack and sdc fail only on items that `signoff/pending` lists.
-Those are the tx lanes against `tx_fclk`, and the shift-mode port paths, for which the locked limits give no
-budget.
-Setup and hold inside the block pass at every corner in the functional mode, and the clock-pin slew, signal slew,
-IR drop, drc, lvs and routing checks pass. The own clock check fails on core_clk skew and insertion, rx_clk
-insertion and one rx lane. Sign-off's figures are in `runs/signoff.csv`, and every failing item of both is in
-`signoff/pending`.
+The figures below come from run r22: `make signoff` from an empty build folder at commit 5039d10, which built
+synthesis, placement, scan, the clock trees, global and detailed routing, the ECO and its route, the threshold
+swaps, fill, the GDS, the own checks, the hand-off views with their checks and the whole `signoff run`. The
+router reports no violations after detailed routing and after the ECO route.
+`make signoff` itself ended in SIGNOFF FAIL on two items that no pending row covered: a shift-mode crossing
+entry for the raw resets that matched nothing once the shift constraints held them constant, and -0.3 ps of tx
+lane setup at FF. Commit 8e0806a removed the entry and listed the FF row, and `signoff run` was then run again on
+the same build folder. RERUN_VERDICT Setup and hold inside the block pass at every corner in both modes, and so do
+the shift-mode ports against the locked tester budgets, the clock-pin and signal slew, IR drop, drc, lvs, routing,
+equivalence, gate-level simulation, crossings and power. What fails is the tx lanes against `tx_fclk`, and in the
+own checks core_clk skew and insertion, rx_clk insertion, one rx lane and the SS Liberty model against the flat
+timing. Sign-off's figures are in `runs/signoff.csv`, and every failing item is in `signoff/pending`.
 
 Every figure rests on the kit's typical-only SRAM views, so all timing and power figures are estimates.
 
@@ -37,24 +38,25 @@ Every figure rests on the kit's typical-only SRAM views, so all timing and power
 |---|---|---|---|
 | read-hit latency | 24 core cycles | 18 (bench, `test=latency`) | bench, RTL of 8bf8de2 |
 | read-hit throughput | 3.0 core cycles a line | 2.83 (3,400 cycles for 1,200 lines) | bench, RTL of 8bf8de2 |
-| line and branch coverage | 90% | passes (`signoff run --only coverage`, in CI) | r17, b9b168f |
-| setup at SS, sign-off, func | 0 ps | passes (r16 before the swap stage: -4.5 ps on 2 endpoints) | r17, b9b168f |
-| hold at SS, TT and FF, sign-off, func | 0 ps | passes (r16: -1.7 ps on 4 at SS, -3.5 ps on 1 at FF) | r17, b9b168f |
-| hold at SS, TT and FF, sign-off, shift | 0 ps | passes inside the block; -1.6 ps at FF on 2 paths from `scan_in[11]` against the placeholder input budget | r17, b9b168f |
-| tx lanes against tx_fclk, sign-off | 0 ps | -23.7 ps setup and -4.1 ps hold at SS, -7.9 ps setup at TT, FF passes (r10: -97 ps, -54 ps) | r17, b9b168f |
-| static IR drop, sign-off | 3% | passes on both rails | r17, b9b168f |
-| clock-pin slew at TT, sign-off | 60 ps | passes | r17, b9b168f |
-| signal slew, sign-off | 320 ps | passes (r16: 339.6 ps on 6 pins) | r17, b9b168f |
-| SLVT share | 32% of cells | 27.4% routed (own check) | r17, b9b168f |
-| starting utilization | 52% | 52.07% (frozen outline); 61.3% routed | r17, b9b168f |
-| placed cells (planned size corrected) | about 50,000 planned | 106,092 routed, 80,202 at synthesis | r17, b9b168f |
-| detailed routing violations | 0 | 0 (router, and sign-off's drc and routing checks) | r17, b9b168f |
-| rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 4.8 to 23.0 ps a lane at SS (lane 6 over), within 20 ps at TT and FF; 30.3 ps over all lanes (own check, routed) | r17, b9b168f |
-| rx_clk insertion | 180 ps | 219.5 ps at SS (own check, routed; r10: 293 ps) | r17, b9b168f |
-| tx_clk insertion | 250 ps | 178.1 ps at SS (own check, routed) | r17, b9b168f |
-| core_clk skew and insertion | 80 ps, 350 ps | 241.4 ps, 632.1 ps at SS (own check, routed) | r17, b9b168f |
-| TX data-to-tx_fclk skew at the pins | 60 ps | 50.3 to 56.0 ps at SS, 36.3 to 41.6 ps at TT, 28.8 to 34.2 ps at FF (own check, routed) | r17, b9b168f |
-| scan chains | 16, balanced | 16 chains of 1,222 or 1,223 flops, 4 lockup latches; all shift clean in the final netlist | r17, b9b168f |
+| line and branch coverage | 90% | passes (`signoff run --only coverage`, in CI and in sign-off) | r22, 5039d10 |
+| setup at SS, TT and FF, sign-off, func | 0 ps | passes inside the block | r22, 5039d10 |
+| hold at SS, TT and FF, sign-off, func and shift | 0 ps | passes (r17: -1.6 ps at FF from `scan_in[11]`) | r22, 5039d10 |
+| shift-mode port timing against the tester budgets | 0 ps | passes | r22, 5039d10 |
+| tx lanes against tx_fclk, sign-off | 0 ps | -12.8 ps setup on 111 bits and -2.1 ps hold on 22 at SS, -4.9 ps setup at TT, -0.3 ps at FF on one bit (r17: -23.7 ps, -4.1 ps) | r22, 5039d10 |
+| static IR drop, sign-off | 3% | passes on both rails | r22, 5039d10 |
+| clock-pin slew at TT, signal slew, sign-off | 60 ps, 320 ps | passes | r22, 5039d10 |
+| SLVT share | 32% of cells | 30.0% routed (own check) | r22, 5039d10 |
+| starting utilization | 52% | 52.0% (frozen outline); 58.5% routed | r22, 5039d10 |
+| placed cells (planned size corrected) | about 50,000 planned | 94,563 routed | r22, 5039d10 |
+| detailed routing violations | 0 | 0 (router, after the route and after the ECO route) | r22, 5039d10 |
+| rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 5.5 to 21.5 ps a lane at SS (lane 5 over), within 20 ps at TT and FF; 24.5 ps over all lanes (own check) | r22, 5039d10 |
+| rx_clk insertion | 180 ps | 187.9 ps at SS, 146.9 ps at TT, 126.4 ps at FF (own check) | r22, 5039d10 |
+| tx_clk insertion | 250 ps | 181.5 ps at SS (own check) | r22, 5039d10 |
+| core_clk skew | 80 ps | 102.5 ps at SS, 81.2 ps at TT, 70.5 ps at FF (own check; r17: 241.4 ps at SS) | r22, 5039d10 |
+| core_clk insertion | 350 ps | 422.9 ps at SS, 338.3 ps at TT, 295.2 ps at FF (own check; r17: 632.1 ps at SS) | r22, 5039d10 |
+| TX data-to-tx_fclk skew at the pins | 60 ps | 44.8 to 54.0 ps at SS, 32.1 to 39.3 ps at TT, 26.5 to 32.4 ps at FF (own check) | r22, 5039d10 |
+| scan chains | 16, balanced | 16 chains of 1,222 or 1,223 flops, 4 lockup latches; all shift clean in the final netlist | r22, 5039d10 |
+| hand-off views against the layout | model within its tolerance of the flat timing | layout check passes; timing passes at FF, and at SS fails on the tx lanes (10.2 ps against 10 ps) and the emulator outputs (`make check-views`) | r22, 5039d10 |
 
 ## Tools
 
@@ -74,8 +76,9 @@ Verilog, KLayout, and Rumur (Debian package `rumur`) for the protocol models.
 | `make ir-floorplan` | early IR run on the floorplan with macro power alone |
 | `make scan`, `make check-scan` | stitch the scan chains, and flush every chain of the netlist in simulation |
 | `make cts`, `make grt`, `make route`, `make eco`, `make swap`, `make final`, `make gds` | clock trees, global routing with repair and its readiness gate, detailed routing, the ECO repair of the extracted timing on the routed database and its route from the guides, threshold swaps for the last misses with every wire kept, fill and the GDS |
-| `make views` | the hand-off views from the final database into `build/flow/views/` |
-| `make signoff` | every result from the committed files, the own checks on the routed layout and the whole `signoff run`; output in `build/signoff/`, figures in `runs/signoff.csv` |
+| `make views` | the hand-off views from the final database into `build/flow/views/`: GDS, LEF, Liberty at SS, TT and FF, scan netlist and chain description (`mdm_scan.txt`), SPEF, and the SDC of each mode |
+| `make check-views` | the Liberty models against the flat timing of the routed database by port group at SS and FF, and the LEF against the GDS and the pin placement |
+| `make signoff` | every result from the committed files, the own checks on the routed layout, the views and their checks, and the whole `signoff run`; output in `build/signoff/`, figures in `runs/signoff.csv` |
 | `make check-clocks` | lane spread and skew, insertion, core skew, SLVT share and utilization on the routed database, at every corner in both modes |
 | `make check-reset` | four-state reset simulation of the RTL in Icarus |
 | `make model` | the two Murphi protocol models (not in CI) |
@@ -85,25 +88,27 @@ Verilog, KLayout, and Rumur (Debian package `rumur`) for the protocol models.
 ## Closed and open
 
 Closed: the RTL at full size and its freeze, the testbench with its figures, mutants and coverage in CI, the
-protocol models, constraints for both modes with every exception's reason and the proof of the tx reset release
-(`make proofs`, in CI), `make signoff` from an empty build folder to a routed, repaired and filled database with
-no router violations, its GDS and the whole sign-off run (r16, with r17's swap stage on top). Sign-off passes
-setup and hold inside the block at every corner in the functional mode, and its structure, crossings, grid, ir,
-electrical, clocks, routing, lvs, drc (on the windows that it samples), equiv, gatesim and power checks. The own
-checks pass the TX skew at the pins, the tx_clk insertion, the rx spread over all lanes, the SLVT share, the scan
-flush and the four-state reset. The hand-off views (`make views`: LEF, Liberty at the slow and fast corners one
-session each, scan netlist, SPEF, GDS and both modes' SDC) are built from r17's final database.
+protocol models, constraints for both modes on the locked budgets with every exception's reason, the proof of the
+tx reset release and the assertions on `scan_en` that the scan exceptions rest on, and `make signoff` from an
+empty build folder to a routed, repaired and filled database with no router violations, its GDS, the hand-off
+views and the whole sign-off run (r22). Sign-off passes setup and hold inside the block at every corner in both modes, the shift-mode port budgets, and
+its structure, crossings, grid, ir, electrical, clocks, routing, lvs, drc, equiv, gatesim and power checks. The own checks pass the TX skew at the pins, the tx_clk
+insertion, the rx spread over all lanes, the SLVT share, the scan flush and the four-state reset. The hand-off
+views (`make views`: GDS, LEF with its supply pins, Liberty at SS, TT and FF one session each, scan netlist and
+chain description, SPEF and both modes' SDC) are built by the same run.
 
-Open: the tx lanes against `tx_fclk` in sign-off (-23.7 ps of setup at SS), where the lane cells are clocked
-within 19 ps of `tx_fclk`'s cell and the rest is the spread of the output cells, port buffers and pin loads. With
-the locked 30 ps of clock uncertainty against the 60 ps output budget, a bit may lie at most 30 ps from the
-`tx_fclk` edge. The worst bit in r17 (`tx_lane6[8]` at SS) passes the clock inverter and a falling select and
-reaches its pin 53.7 ps after `tx_fclk`'s rising edge.
-core_clk skew (241.4 ps) and insertion (632.1 ps), from the depth of the gated branches, which three tree stages
-(r09, r11 and r14) have not brought near 80 ps and 350 ps. The best routed figures are r10's 130 ps and 613 ps,
-whose clock nets were partly without parasitics. rx_clk insertion (219.5 ps) and rx lane 6's capture
-spread (23.0 ps at SS). The shift-mode port budgets are missing from the locked limits, which `signoff/pending`
-lists with its reason. The planned 50,000 cells are corrected to about 84,000 placed, because `MSHR_ENTRIES` is
-already at the end of its range (run r02). The ECO still repairs against nets without parasitics where it adds or
-changes them. r18 shows that placement estimates for those nets keep hold after the route, and that trial is not
-yet in the flow.
+Open, each with its figure in `signoff/pending`:
+- The tx lanes against `tx_fclk` in sign-off: -12.8 ps of setup at SS (r17: -23.7 ps). With the locked 30 ps of
+  setup uncertainty against the 60 ps output budget and no common-path credit, each stage from `tx_clk` reads 10
+  to 35% apart between its early and late path, which leaves about 9 ps of lane tap spread and the late falling
+  edge of `tx_fclk` over the window (run r20). Attempts: r12's output cell, r14's lane trunks, r20's balanced taps
+  and fast output cells.
+- core_clk skew (102.5 ps at SS) and insertion (422.9 ps at SS). The H-tree brings the taps in on budget (243 to
+  265 ps against 266 ps); the tail is the gate copies and buffers that the slow-net splits give an extra stage
+  (run r22). Attempts: r09, r11 and r14 on the stock tree, and the six trials of r19 on the H-tree.
+- rx_clk insertion (187.9 ps at SS) and rx lane 5's capture spread (21.5 ps at SS), where lane 6 (23.0 ps in
+  r17) now passes (run r20).
+- The Liberty models carry late delays only, so the tx lanes against `tx_fclk` and the emulator outputs at SS are
+  timed on the netlist with `mdm_func.sdc`.
+- The planned 50,000 cells are corrected to about 84,000 placed, because `MSHR_ENTRIES` is already at the end of
+  its range (run r02).
