@@ -412,8 +412,10 @@ data inputs of the multiplexer, so the lanes and ``tx_fclk`` fall as soon as a r
 stays at the pins. The lane ports are constrained against ``tx_fclk`` at the ports.
 
 A bit that changes against the edge (falling after a rising edge of ``tx_clk``, rising after a falling one) leaves
-through the inverted clock, while ``tx_fclk`` always leaves through the direct one. The multiplexer is an AO22x1 with
-the clock on A2 and the inverted clock on B2, driven by an INVx2, and the port buffer is a BUFx4f. The table gives the
+through the inverted clock, while ``tx_fclk`` always leaves through the direct one. The multiplexer has
+the clock on A2 and the inverted clock on B2, driven by an inverter. The RTL instantiates an AO22x1 and an INVx2,
+and the tree stage makes the multiplexer an AO22x2, the inverter an INVx2 and the port buffer a BUFx4f, all SLVT,
+for every lane and ``tx_fclk`` alike (run r20). The table gives the
 delay of a bit through the inverted clock less that of ``tx_fclk`` on the same edge (run r12, one cell with a 4 fF
 load, Liberty delays only, no wires). The three-input select with the reset, the INVx1 and the BUFx4 of the first
 netlist gave 29 ps and -12 ps at SS.
