@@ -149,7 +149,7 @@ proc chain_table {path} {
   set latches 0
   foreach line [split [read_text $path] "\n"] {
     if {[string match "chain *" $line]} {
-      if {![regexp {^chain (\d+) flops (\d+) latches (\d+) wire (\d+) domains (.+)$} $line -> chain count latch wire domains]} {
+      if {![regexp {^chain (\d+) flops (\d+) latches (\d+) wire (\d+)(?: gate_changes \d+)? domains (.+)$} $line -> chain count latch wire domains]} {
         error "unparsed chain line: $line"
       }
       set order [lmap domain [split $domains ,] {
