@@ -1,8 +1,8 @@
 r22: make signoff from an empty build folder for release 1.0
 =============================================================
 
-``make NUM_CORES=10 SIGNOFF_CORES=12 signoff`` from an empty build folder at commit 5039d10, started 14:37 and
-finished with the sign-off verdict at about 17:45. It holds the core_clk H-tree of r19, the lane taps and tx output
+``make NUM_CORES=10 SIGNOFF_CORES=12 signoff`` from an empty build folder at commit 5039d10 took 2 h 46 min from
+synthesis to the sign-off verdict. It holds the core_clk H-tree of r19, the lane taps and tx output
 cells of r20, the ECO estimates of r21, the shift-mode constraints on the locked tester budgets, the scan input
 hold buffers and the chain order by clock gate. ``make signoff`` now also builds the views and runs
 ``check-views``. The commits after 5039d10 that were in the checkout when the sign-off step read it change only
@@ -127,7 +127,11 @@ resets high by case analysis, so it matched no crossing and failed as unmatched.
 which makes the check stricter, and listed the FF row with r22's figures. ``signoff run signoff/mdm.toml -D
 flow=build/flow -j 14 --record`` was then run again on the same build folder:
 
-RERUN_SUMMARY
+.. include:: r22_release/signoff_summary.txt
+   :literal:
+
+It ends in SIGNOFF OPEN: 27 checks pass, crossings among them, and slack fails only on the four listed tx lane
+items.
 
 Setup and hold inside the block pass at SS, TT and FF in both modes, and the shift-mode ports pass against the
 locked tester budgets (r17: -3.09 ns of output setup from ``core_rst_n`` and -1.6 ps of hold at FF from

@@ -23,10 +23,12 @@ The figures below come from run r22: `make signoff` from an empty build folder a
 synthesis, placement, scan, the clock trees, global and detailed routing, the ECO and its route, the threshold
 swaps, fill, the GDS, the own checks, the hand-off views with their checks and the whole `signoff run`. The
 router reports no violations after detailed routing and after the ECO route.
+
 `make signoff` itself ended in SIGNOFF FAIL on two items that no pending row covered: a shift-mode crossing
 entry for the raw resets that matched nothing once the shift constraints held them constant, and -0.3 ps of tx
 lane setup at FF. Commit 8e0806a removed the entry and listed the FF row, and `signoff run` was then run again on
-the same build folder. RERUN_VERDICT Setup and hold inside the block pass at every corner in both modes, and so do
+the same build folder. It ended in SIGNOFF OPEN: 27 checks pass, and slack fails only on the tx lane items that
+`signoff/pending` lists. Setup and hold inside the block pass at every corner in both modes, and so do
 the shift-mode ports against the locked tester budgets, the clock-pin and signal slew, IR drop, drc, lvs, routing,
 equivalence, gate-level simulation, crossings and power. What fails is the tx lanes against `tx_fclk`, and in the
 own checks core_clk skew and insertion, rx_clk insertion, one rx lane and the SS Liberty model against the flat
