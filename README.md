@@ -93,9 +93,9 @@ Closed: the RTL at full size and its freeze, the testbench with its figures, mut
 protocol models, constraints for both modes on the locked budgets with every exception's reason, the proof of the
 tx reset release and the assertions on `scan_en` that the scan exceptions rest on, and `make signoff` from an
 empty build folder to a routed, repaired and filled database with no router violations, its GDS, the hand-off
-views and the whole sign-off run (r22). Sign-off passes setup and hold inside the block at every corner in both modes, the shift-mode port budgets, and
-its structure, crossings, grid, ir, electrical, clocks, routing, lvs, drc, equiv, gatesim and power checks. The own checks pass the TX skew at the pins, the tx_clk
-insertion, the rx spread over all lanes, the SLVT share, the scan flush and the four-state reset. The hand-off
+views and the whole sign-off run (r22). Sign-off passes setup and hold inside the block at every corner in both
+modes, the shift-mode port budgets, and its structure, crossings, grid, ir, electrical, clocks, routing, lvs, drc,
+equiv, gatesim and power checks. The own checks pass the TX skew at the pins, the tx_clk insertion, the rx spread over all lanes, the SLVT share, the scan flush and the four-state reset. The hand-off
 views (`make views`: GDS, LEF with its supply pins, Liberty at SS, TT and FF one session each, scan netlist and
 chain description, SPEF and both modes' SDC) are built by the same run.
 
