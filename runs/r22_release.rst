@@ -138,5 +138,6 @@ locked tester budgets (r17: -3.09 ns of output setup from ``core_rst_n`` and -1.
 ``scan_in[11]``). The tx lanes against ``tx_fclk`` improved from -23.7 ps to -12.8 ps of setup at SS and from
 -4.1 ps to -2.1 ps of hold, and stay open with the attempts listed in ``signoff/pending``.
 
-``signoff run --release`` was not run. It runs every check again, which did not fit the session once the sign-off
-step had to be repeated, and it cannot pass while items are open.
+``signoff run signoff/mdm.toml -D flow=build/flow -j 10 --release`` on the same build folder, where nothing may be
+open, ends in SIGNOFF FAIL: 28 checks pass and slack fails on the four tx lane items
+(``r22_release/signoff_release.txt``). Release 1.0 is therefore not signed off.

@@ -28,7 +28,7 @@ router reports no violations after detailed routing and after the ECO route.
 entry for the raw resets that matched nothing once the shift constraints held them constant, and -0.3 ps of tx
 lane setup at FF. Commit 8e0806a removed the entry and listed the FF row, and `signoff run` was then run again on
 the same build folder. It ended in SIGNOFF OPEN: 27 checks pass, and slack fails only on the tx lane items that
-`signoff/pending` lists. Setup and hold inside the block pass at every corner in both modes, and so do
+`signoff/pending` lists. `signoff run --release` on the same build ends in SIGNOFF FAIL on those items. Setup and hold inside the block pass at every corner in both modes, and so do
 the shift-mode ports against the locked tester budgets, the clock-pin and signal slew, IR drop, drc, lvs, routing,
 equivalence, gate-level simulation, crossings and power. What fails is the tx lanes against `tx_fclk`, and in the
 own checks core_clk skew and insertion, rx_clk insertion, one rx lane and the SS Liberty model against the flat
