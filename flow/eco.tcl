@@ -7,7 +7,7 @@ set block [ord::get_db_block]
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # the routed parasitics, as in the shift session, which stand for the nets changed there until they are routed
 proc read_parasitics {spef} {

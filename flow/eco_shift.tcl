@@ -36,7 +36,7 @@ set block [ord::get_db_block]
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
 set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
 unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 
 # parasitics as extracted from the routed database by flow/extract.tcl
 # the port budgets take their reference register when the constraints are read, so the routed parasitics come

@@ -144,13 +144,16 @@ $(FLOW_OUT)/6_2_eco.odb: $(FLOW_OUT)/stamps/eco
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/logs/6_eco.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco.log
 
-# detailed route of the repaired database from its guides
-$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+# detailed route of the repaired database from its guides, then slew on its extraction, with a second route where
+# that changed a net
+$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco_route
 	$(OPENROAD) flow/eco_route.tcl > $(FLOW_OUT)/logs/6_eco_route.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_route.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_route.log
+	$(OPENROAD) flow/eco_slew.tcl > $(FLOW_OUT)/logs/6_eco_slew.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_slew.log; false)
+	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_slew.log
 
 # threshold swaps for the last misses, which keep every wire
 $(FLOW_OUT)/stamps/swap: $(FLOW_OUT)/6_eco.odb flow/setup.tcl flow/eco_swap.tcl $(STAGE_SDC) FORCE

@@ -13,8 +13,10 @@ read_sdc constraints/func.sdc
 
 file delete {*}[glob -nocomplain $out/reports/congestion_*.rpt]
 
-# global route, signals up to M7 and clocks from M4
-set_routing_layers -signal M2-M7 -clock M4-M7
+# global route, signals up to M7. the clock range applies to the clock nets that drive no register (the trunk, the
+# tap trees and the gate inputs), which on M6 and M7 (12 ohm per um against 19 to 20 on M4 and M5) brought the
+# latest core_clk sink in by 59 ps and rx_clk's by 11 ps at global route on r25's tree, with no overflow (trial t17)
+set_routing_layers -signal M2-M7 -clock M6-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 # the tree stage marks the scan clock muxes dont_touch, which stops repair_design on their input nets (RSZ-3006),
 # so the mark is lifted here and gate cloning, which once cloned a mux, is left out instead. buffer removal during

@@ -4,7 +4,7 @@ set out $::env(FLOW_OUT)
 read_db $out/5_grt.odb
 source $platform/setRC.tcl
 
-set_routing_layers -signal M2-M7 -clock M4-M7
+set_routing_layers -signal M2-M7 -clock M6-M7
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 
 write_db $out/6_route.odb
