@@ -132,7 +132,7 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/stamps/route
 eco: $(FLOW_OUT)/6_eco.odb
 swap: $(FLOW_OUT)/6_swap.odb
 
-$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/cut_resistance.tcl flow/eco_shift.tcl flow/eco.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/cut_resistance.tcl flow/eco_shift.tcl flow/eco.tcl flow/off_macros.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 # extraction first, then hold on the scan links in shift mode, then the functional repair and the incremental global
@@ -146,7 +146,7 @@ $(FLOW_OUT)/6_2_eco.odb: $(FLOW_OUT)/stamps/eco
 
 # detailed route of the repaired database from its guides, then slew on its extraction, with a second route where
 # that changed a net
-$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/off_macros.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco_route
