@@ -3,12 +3,15 @@ set out $::env(FLOW_OUT)
 
 # slew on the routed extraction of the ECO route. the ECO repairs slew on placement estimates for the nets that it
 # changes, and its route made some of them slower than estimated (r25: a scan_en branch to 66 pins, estimated at
-# 228 ps, read 344 ps once routed, against the kit's 320 ps). a signal net with an input pin over the threshold is
-# cut into groups of sinks within 20 um of their middle. each group but the first gets a copy of the net's buffer on
-# the same input net, so that no stage is added, or a new buffer where the driver is not a buffer. the database is
-# then routed again from the guides of an incremental global route
+# 228 ps, read 344 ps once routed, against the kit's 320 ps). the nets with an input pin over the threshold are
+# repaired again by the resizer with every other net held, on their routed parasitics, to a target that leaves room
+# for the same error on the nets that it adds. copies of a slow net's buffer on its input net were tried first
+# (trial t19) and loaded that net past the limit; the repair with every other net held left no pin over 250 ps on
+# global-route estimates on the same database (trial t20). the database is then routed again from the guides of an
+# incremental global route
 set threshold 290.0
 set limit 320.0
+set repair_margin 30
 
 read_db $out/6_3_eco.odb
 source $platform/setRC.tcl
@@ -38,33 +41,6 @@ proc slow_pins {threshold} {
   return $pins
 }
 
-# groups of sinks whose bounding box spans at most 40 um in width and height together, split in halves along the
-# longer side, with the group nearest the driver first
-proc sink_groups {sinks driver_x driver_y} {
-  set groups {}
-  set pending [list $sinks]
-  while {[llength $pending] > 0} {
-    set pending [lassign $pending group]
-    set xs [lmap sink $group {lindex $sink 1}]
-    set ys [lmap sink $group {lindex $sink 2}]
-    set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
-    set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {$width + $height <= 40000 || [llength $group] == 1} {
-      set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2}]
-      set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2}]
-      lappend groups [list [expr {abs($x - $driver_x) + abs($y - $driver_y)}] $x $y $group]
-      continue
-    }
-    set axis [expr {$width > $height ? 1 : 2}]
-    set sorted [lsort -integer -index $axis $group]
-    set half [expr {[llength $sorted] / 2}]
-    lappend pending [lrange $sorted 0 [expr {$half - 1}]] [lrange $sorted $half end]
-  }
-  return [lsort -real -index 0 $groups]
-}
-
-source flow/off_macros.tcl
-
 set before [slow_pins $limit]
 set nets {}
 foreach pin [slow_pins $threshold] {
@@ -80,65 +56,62 @@ if {[dict size $nets] == 0} {
   file copy -force $out/6_3_eco.odb $out/6_eco.odb
   file copy -force $out/6_3_eco.spef $out/6_eco.spef
 } else {
+  set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
+  set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   global_route -start_incremental
-  set buffer_master [[ord::get_db] findMaster BUFx12f_ASAP7_75t_R]
-  set new_cells {}
-  set copies 0
-  set buffers 0
-  set skipped 0
-  foreach net [dict keys $nets] {
-    set driver ""
-    set sinks {}
-    foreach iterm [$net getITerms] {
-      lassign [$iterm getAvgXY] ok x y
-      if {[$iterm isOutputSignal]} {
-        set driver $iterm
-      } elseif {![[$iterm getInst] isDoNotTouch]} {
-        lappend sinks [list $iterm $x $y]
-      }
-    }
-    if {$driver eq "" || [$net getSigType] eq "CLOCK" || [$net isDoNotTouch] || [[$driver getInst] isDoNotTouch]
-        || [llength $sinks] < 2} {
-      puts [format "eco slew: net %s left as it is (%.1f ps, %d sinks)" [$net getName] [dict get $nets $net] [llength $sinks]]
-      incr skipped
-      continue
-    }
-    set driver_inst [$driver getInst]
-    lassign [$driver getAvgXY] ok driver_x driver_y
-    set is_buffer [string match BUF* [[$driver_inst getMaster] getName]]
-    set groups [sink_groups $sinks $driver_x $driver_y]
-    puts [format "eco slew: net %s (%.1f ps) driven by %s, %d sinks in %d groups" [$net getName] [dict get $nets $net] \
-      [[$driver_inst getMaster] getName] [llength $sinks] [llength $groups]]
-    foreach group [lrange $groups 1 end] {
-      lassign $group distance x y members
-      lassign [off_macros $x $y] x y
-      if {$is_buffer} {
-        set cell [odb::dbInst_create $block [$driver_inst getMaster] eco_slew_copy_$copies]
-        [$cell findITerm A] connect [[$driver_inst findITerm A] getNet]
-        incr copies
-      } else {
-        set cell [odb::dbInst_create $block $buffer_master eco_slew_buffer_$buffers]
-        [$cell findITerm A] connect $net
-        incr buffers
-      }
-      $cell setLocation $x $y
-      $cell setPlacementStatus PLACED
-      set group_net [odb::dbNet_create $block eco_slew_net_[expr {$copies + $buffers}]]
-      [$cell findITerm Y] connect $group_net
-      foreach sink $members {
-        set iterm [lindex $sink 0]
-        $iterm disconnect
-        $iterm connect $group_net
-      }
-      lappend new_cells $cell
+  # placement estimates under the extraction, as in the ECO, so that the nets that the repair adds get an estimate
+  estimate_parasitics -placement
+  read_parasitics $out/6_3_eco.spef
+  set held {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $nets $net]} continue
+    $net setDoNotTouch 1
+    lappend held $net
+  }
+  # hold delay cells keep their master, since the resizer would swap them for buffers and give up their delay
+  set kept {}
+  foreach inst [$block getInsts] {
+    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+      $inst setDoNotTouch 1
+      lappend kept $inst
     }
   }
-  puts "eco slew: $copies buffer copies, $buffers buffers added, $skipped nets left"
+  set cells_before [llength [$block getInsts]]
+  set masters_before {}
+  foreach inst [$block getInsts] {
+    dict set masters_before [$inst getName] [[$inst getMaster] getName]
+  }
+  # scan_mode and scan_en are held constant in this mode, so their case analysis is lifted while the nets are buffered
+  unset_case_analysis [get_ports {scan_mode scan_en}]
+  repair_design -slew_margin $repair_margin -cap_margin 10
+  set_case_analysis 0 [get_ports {scan_mode scan_en}]
+  foreach net $held {
+    $net setDoNotTouch 0
+  }
+  foreach inst $kept {
+    $inst setDoNotTouch 0
+  }
+  set new_cells {}
+  set resized 0
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters_before $name]} {
+      lappend new_cells $inst
+    } elseif {[dict get $masters_before $name] ne [[$inst getMaster] getName]} {
+      lappend new_cells $inst
+      incr resized
+    }
+  }
+  puts "eco slew: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $resized resized"
 
-  # only the new cells move in legalisation
+  # only the new and resized cells move in legalisation
+  set moving {}
+  foreach inst $new_cells {
+    dict set moving $inst 1
+  }
   set locked {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] ne "PLACED" || $inst in $new_cells} continue
+    if {[$inst getPlacementStatus] ne "PLACED" || [dict exists $moving $inst]} continue
     $inst setPlacementStatus LOCKED
     lappend locked $inst
   }
