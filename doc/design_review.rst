@@ -5,7 +5,7 @@ The plan of the block was reviewed against its requirements by working concrete 
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Each row below is a fault found with its failing case, and the fix now in the specification.
 R13 to R17 are cases found later, whose fixes changed the architecture, R18 to R21 are faults found by
-the protocol models and the testbench, and R22 to R32 are faults found while closing the layout. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
+the protocol models and the testbench, and R22 to R35 are faults found while closing the layout. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
 *Protocol models*.
 
 .. list-table::
@@ -250,5 +250,37 @@ the protocol models and the testbench, and R22 to R32 are faults found while clo
        329.9 ps), so items within a few ps of their limit can fall either side.
      - medium
      - Open. The ECO and the swap stage judge each item on the routed database of the run, so a run's misses are
-       its own, and ``signoff/pending`` rows are written from the run that they describe.
-     - r22, r23
+       its own, and ``signoff/pending`` rows are written from the run that they describe. Cause found: two tree
+       stage runs from r25's stitched database at 2 threads each (t21) differ only in the orientation of two
+       neighbouring flops, which ``optimize_mirroring`` flips one way or the other (r22 and r23 differ in the same
+       way on three). Without it in the tree sessions, two such runs (t22) wrote identical databases at both tree
+       steps. The change (``runs/r26_release/t22.patch``) is not yet in the flow, since no full run has taken it.
+     - r22, r23, r26 (t21, t22)
+   * - R33
+     - The ECO repairs slew on placement estimates for the nets that it changes, and no slew pass followed the ECO
+       route. r25's ECO split a ``scan_en`` net to 66 pins that it estimated at 228 ps, which read 344 ps once
+       routed, and 26 SE pins of the transmit FIFO's gate copies failed sign-off's 320 ps limit.
+     - high
+     - A slew pass on the ECO route's extraction (``flow/eco_slew.tcl``): the nets with a pin over 290 ps are
+       repaired by the resizer with every other net and the hold cells held, to a 30% margin, and the database is
+       routed again. Copies of the slow net's buffer on its input net were tried first (t19) and loaded that net
+       to 407 ps. In r26 the pass found 14 pins over 320 ps on 11 nets, resized 7 cells and added 4, and after its
+       route no pin was over 320 ps; sign-off's electrical check passes.
+     - r26 (t19, t20)
+   * - R34
+     - Hold is repaired in the ECO, before the ECO route and the slew pass's route, and the swap stage that judges
+       the last database can only swap flavors. r26 ended with six rx lane 6 inputs at -4.5 ps of hold at FF,
+       behind RVT hold cells that no swap makes slower, and one rx lane 5 scan link at -3.2 ps in shift mode,
+       which no stage after the ECO judges.
+     - high
+     - Open. A hold pass on the last route's extraction in both modes, with a delay cell at each endpoint within
+       5 ps, was written (``runs/r26_release/t23.patch``); its path search stopped with signal 11 in
+       ``sta::Path::vertex`` on r26's database (t23), so it is not in the flow.
+     - r26 (t23)
+   * - R35
+     - r26's three detailed routes each left the same two end-of-line keep-out markers on M4 at one pin of the OTT
+       macro, between the route of ``ott_read_line[9]`` and the pins of two unused outputs beside it, and sign-off's
+       routing check fails on them. r25's placement routed clean there.
+     - medium
+     - Open, not yet worked.
+     - r26

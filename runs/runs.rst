@@ -274,6 +274,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router and sign-off drc)
      - 56,990
+   * - r26
+     - ac62eb5
+     - make signoff from an empty build folder, flow of 0254334 (begun at 46820a3, see its record), routed, sign-off
+     - 94,336 final
+     - +9.0 (flow report, SS)
+     - 0
+     - -4.5 (fast, rx_clk)
+     - 0
+     - 2 (router and sign-off routing check, M4 end-of-line keep-out); sign-off drc passes
+     - 56,990
 
 Records
 -------
@@ -303,4 +313,5 @@ Records
 - `r23: make signoff from an empty build folder at the release commit <r23_rebuild.rst>`_
 - `r24: core_clk tree attempts on r22's stitched database <r24_core_tree_attempts.rst>`_
 - `r25: make signoff from an empty build folder for release 1.0 <r25_release.rst>`_
+- `r26: clock trunks on M6 and M7 and a slew pass after the ECO route <r26_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_
