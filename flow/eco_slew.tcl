@@ -52,7 +52,20 @@ foreach pin [slow_pins $threshold] {
 }
 puts "eco slew before: [llength $before] pins over $limit ps, [dict size $nets] nets with a pin over $threshold ps"
 
-if {[dict size $nets] == 0} {
+# functional hold at FF on the same extraction. the ECO repairs hold before two detailed routes, and the swap stage
+# can only swap flavors, which makes no RVT hold cell slower (r26: six rx lane 6 inputs at -4.5 ps). an endpoint
+# within the margin gets a delay cell of its own where setup allows, as the ECO does for the endpoints that its
+# repair leaves
+set hold_margin 5.0
+set hold_pins {}
+foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_margin] {
+  set pin [$path_end pin]
+  if {[string first / [get_full_name $pin]] < 0 || [get_property $pin slack_max] < 40.0} continue
+  lappend hold_pins $pin
+}
+puts "eco slew before: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF"
+
+if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
   file copy -force $out/6_3_eco.odb $out/6_eco.odb
   file copy -force $out/6_3_eco.spef $out/6_eco.spef
 } else {
@@ -91,6 +104,16 @@ if {[dict size $nets] == 0} {
   foreach inst $kept {
     $inst setDoNotTouch 0
   }
+  unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
+  set padded 0
+  foreach pin $hold_pins {
+    if {[catch {insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_late_hold_$padded -net_name eco_late_hold_net_$padded} message]} {
+      puts "eco slew: no hold cell at [get_full_name $pin]: $message"
+      continue
+    }
+    incr padded
+  }
+  puts "eco slew: $padded hold cells added"
   set new_cells {}
   set resized 0
   foreach inst [$block getInsts] {
