@@ -63,7 +63,20 @@ foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_cou
   if {[string first / [get_full_name $pin]] < 0 || [get_property $pin slack_max] < 40.0} continue
   lappend hold_pins $pin
 }
-puts "eco slew before: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF"
+# the shift-mode session's pins, whose paths are false in this mode
+set channel [open $out/6_3_eco_shift_hold.txt]
+foreach name [split [string trim [read $channel]] \n] {
+  if {$name eq ""} continue
+  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
+  if {[llength $pin] != 1} {
+    error "eco slew: shift-mode hold pin $name not found"
+  }
+  if {[get_full_name $pin] ni [lmap held_pin $hold_pins {get_full_name $held_pin}]} {
+    lappend hold_pins $pin
+  }
+}
+close $channel
+puts "eco slew before: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF in either mode"
 
 if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
   file copy -force $out/6_3_eco.odb $out/6_eco.odb

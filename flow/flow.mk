@@ -132,7 +132,7 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/stamps/route
 eco: $(FLOW_OUT)/6_eco.odb
 swap: $(FLOW_OUT)/6_swap.odb
 
-$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/cut_resistance.tcl flow/eco_shift.tcl flow/eco.tcl flow/off_macros.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/cut_resistance.tcl flow/setup_shift.tcl flow/eco_shift.tcl flow/eco.tcl flow/off_macros.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 # extraction first, then hold on the scan links in shift mode, then the functional repair and the incremental global
@@ -144,14 +144,16 @@ $(FLOW_OUT)/6_2_eco.odb: $(FLOW_OUT)/stamps/eco
 	$(OPENROAD) flow/eco.tcl > $(FLOW_OUT)/logs/6_eco.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco.log
 
-# detailed route of the repaired database from its guides, then slew on its extraction, with a second route where
-# that changed a net
-$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/eco_slew.tcl flow/off_macros.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+# detailed route of the repaired database from its guides, then slew and hold in both modes on its extraction, with
+# a second route where that changed the netlist
+$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/setup_shift.tcl flow/eco_hold_shift.tcl flow/eco_slew.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco_route
 	$(OPENROAD) flow/eco_route.tcl > $(FLOW_OUT)/logs/6_eco_route.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_route.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_route.log
+	$(OPENROAD) flow/eco_hold_shift.tcl > $(FLOW_OUT)/logs/6_eco_hold_shift.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_hold_shift.log; false)
+	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_hold_shift.log
 	$(OPENROAD) flow/eco_slew.tcl > $(FLOW_OUT)/logs/6_eco_slew.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_slew.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_slew.log
 
