@@ -58,11 +58,12 @@ puts "eco slew before: [llength $before] pins over $limit ps, [dict size $nets] 
 # repair leaves
 set hold_margin 5.0
 set hold_pins {}
-# the lanes against tx_fclk, where the clock is the data through the output cells, are left out as in the ECO; the
-# path search stopped on them (signal 11 in sta::Path::vertex, trial t23)
+# the lanes against tx_fclk, where the clock is the data through the output cells, are left out as in the ECO. the
+# endpoints are taken from the path ends before any setup slack is asked for, since that search frees the path ends
+# (signal 11 in sta::Path::vertex, trial t23)
 set_false_path -to [get_ports tx_lane*]
-foreach path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_margin] {
-  set pin [$path_end pin]
+set endpoints [lmap path_end [find_timing_paths -path_delay min -scenes fast -group_path_count 1000 -endpoint_path_count 1 -unique_paths_to_endpoint -slack_max $hold_margin] {$path_end pin}]
+foreach pin $endpoints {
   if {[string first / [get_full_name $pin]] < 0 || [get_property $pin slack_max] < 40.0} continue
   lappend hold_pins $pin
 }
