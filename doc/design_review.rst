@@ -273,10 +273,12 @@ the protocol models and the testbench, and R22 to R35 are faults found while clo
        behind RVT hold cells that no swap makes slower, and one rx lane 5 scan link at -3.2 ps in shift mode,
        which no stage after the ECO judges.
      - high
-     - Open. A hold pass on the last route's extraction in both modes, with a delay cell at each endpoint within
-       5 ps, was written (``runs/r26_release/t23.patch``); its path search stopped with signal 11 in
-       ``sta::Path::vertex`` on r26's database (t23), so it is not in the flow.
-     - r26 (t23)
+     - The last repair pass (``flow/eco_slew.tcl``) also gives each endpoint within 5 ps of hold at FF a delay
+       cell of its own, in func mode and, from a read-only shift-mode session (``flow/eco_hold_shift.tcl``), in
+       shift mode. Its first version (t23) asked for setup slack while it walked the hold path ends, which freed
+       them (signal 11 in ``sta::Path::vertex``). On r26's ECO route (t24) it added 10 delay cells, and sign-off's
+       slack check then passed hold at every corner in both modes. Open until a full run has taken it.
+     - r26 (t23, t24)
    * - R35
      - r26's three detailed routes each left the same two end-of-line keep-out markers on M4 at one pin of the OTT
        macro, between the route of ``ott_read_line[9]`` and the pins of two unused outputs beside it, and sign-off's

@@ -143,9 +143,16 @@ Each ran in a folder of its own, on copies of r25's or r26's databases.
   found the rx lane 5 link and one more within 5 ps, but the functional path search stopped with signal 11 in
   ``sta::Path::vertex``, twice, the second time with the tx lanes left out. Not in the flow.
 
+- t24: the hold pass as it went into the flow after r26 (commits 568f5f3 to 20647cc), on r26's ECO route, with
+  the swap, final and GDS steps run by hand in a folder of their own and ``signoff run --only slack,electrical``
+  on the result. The shift-mode session listed 2 scan links, the functional search 8 endpoints, and the pass added
+  10 delay cells beside r26's slew repair; its route left the same 2 markers at the OTT pin. Sign-off's slack check
+  then passed hold at every corner in both modes (both pending hold rows reported nothing under them), electrical
+  passed, and the tx lanes read as in r26 (-9.2 ps setup at SS, -1.4 ps hold at SS, -2.2 ps setup at TT).
+
 What stays open
 ---------------
 
-The tx lanes against ``tx_fclk``, the two new hold items, the routing markers at the OTT pin, core_clk skew and
-insertion, rx_clk insertion and rx lane 5's spread, each in ``signoff/pending`` with its figure. Release 1.0 stays
-commit 10f3274 with run r25.
+The tx lanes against ``tx_fclk``, the two new hold items (closed in t24 by the hold pass, which no full run has
+taken yet), the routing markers at the OTT pin, core_clk skew and insertion, rx_clk insertion and rx lane 5's
+spread, each in ``signoff/pending`` with r26's figure. Release 1.0 stays commit 10f3274 with run r25.

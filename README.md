@@ -30,7 +30,10 @@ pass and its route, the threshold swaps, fill, the GDS, the own checks, the hand
 the whole `signoff run`. Against r25 it routes the clock trunks on M6 and M7 and adds a slew pass on the ECO
 route's extraction. Its sign-off step ended in SIGNOFF FAIL: 26 checks pass, routing fails on two router markers
 at one OTT macro pin that `signoff/pending` did not list when the step read it, and slack is open on listed items.
-The commits after 0254334 change only `signoff/pending` and documents.
+The commits after 0254334 change `signoff/pending` and documents, and commits 568f5f3 to 20647cc add a hold pass
+to the last repair stage (review row R34). No full run has taken that pass: trial t24 ran it on r26's ECO route,
+and sign-off's slack check then passed hold at every corner in both modes. `signoff/pending` keeps r26's rows
+until a full run replaces them.
 
 Sign-off passes setup inside the block at every corner in both modes, hold inside the block everywhere but on
 six rx lane 6 inputs at FF and one rx lane 5 scan link in shift mode, the emulator, APB and shift-mode ports,
@@ -88,7 +91,7 @@ Verilog, KLayout, and Rumur (Debian package `rumur`) for the protocol models.
 | `make check-floorplan` | holds the placed design to the floorplan and scan rules |
 | `make ir-floorplan` | early IR run on the floorplan with macro power alone |
 | `make scan`, `make check-scan` | stitch the scan chains, and flush every chain of the netlist in simulation |
-| `make cts`, `make grt`, `make route`, `make eco`, `make swap`, `make final`, `make gds` | clock trees, global routing with repair and its readiness gate, detailed routing, the ECO repair of the extracted timing on the routed database and its route from the guides, a slew pass on that route's extraction with a second route where it changes the netlist, threshold swaps for the last misses with every wire kept, fill and the GDS |
+| `make cts`, `make grt`, `make route`, `make eco`, `make swap`, `make final`, `make gds` | clock trees, global routing with repair and its readiness gate, detailed routing, the ECO repair of the extracted timing on the routed database and its route from the guides, a slew and hold pass on that route's extraction in both modes with a second route where it changes the netlist, threshold swaps for the last misses with every wire kept, fill and the GDS |
 | `make views` | the hand-off views from the final database into `build/flow/views/`: GDS, LEF, Liberty at SS, TT and FF with a min library of early clock-to-output delays for each (`mdm_<corner>_early.lib`), scan netlist and chain description (`mdm_scan.txt`), SPEF, and the SDC of each mode |
 | `make check-views` | the Liberty models against the flat timing of the routed database by port group at SS and FF, and the LEF against the GDS and the pin placement |
 | `make signoff` | every result from the committed files, the own checks on the routed layout, the views and their checks, and the whole `signoff run`; output in `build/signoff/`, figures in `runs/signoff.csv` |
@@ -121,8 +124,8 @@ Open, each with its figure in `signoff/pending`:
   lane trunks, r20's balanced taps and fast output cells.
 - Hold at FF on six rx lane 6 inputs (-4.5 ps, func) and one rx lane 5 scan link (-3.2 ps, shift), new in r26.
   The ECO repairs hold before two detailed routes, and the swap stage after them can only swap flavors and judges
-  the functional mode alone (review row R34). A hold pass on the last route's extraction was written and stopped
-  with signal 11 in the timer's path search (trial t23); it is not in the flow.
+  the functional mode alone (review row R34). The hold pass now in the last repair stage closed both on r26's
+  database (trial t24); it needs a full run.
 - Two end-of-line keep-out markers on M4 at one OTT macro pin in r26's three routes, which sign-off's routing check
   fails (review row R35); not yet worked.
 - core_clk skew (92.2 ps at SS over the registers, 127.8 ps with the macro clock pins) and insertion (406.3 ps at
