@@ -146,7 +146,7 @@ Each ran in a folder of its own, on copies of r25's or r26's databases.
 - t24: the hold pass as it went into the flow after r26 (commits 568f5f3 to 20647cc), on r26's ECO route, with
   the swap, final and GDS steps run by hand in a folder of their own and ``signoff run --only slack,electrical``
   on the result. The shift-mode session listed 2 scan links, the functional search 8 endpoints, and the pass added
-  10 delay cells beside r26's slew repair; its route left the same 2 markers at the OTT pin. Sign-off's slack check
+  10 delay cells beside r26's slew repair; its route left the same 2 markers at the OTT pin, on which ``signoff run --only routing`` failed again. Sign-off's slack check
   then passed hold at every corner in both modes (both pending hold rows reported nothing under them), electrical
   passed, and the tx lanes read as in r26 (-9.2 ps setup at SS, -1.4 ps hold at SS, -2.2 ps setup at TT).
 
