@@ -17,7 +17,10 @@ foreach net [$block getNets] {
   incr destroyed
 }
 puts "eco route: wires destroyed on $destroyed nets"
+source flow/macro_pin_keepout.tcl
+macro_pin_keepout_add
 detailed_route -output_drc $out/reports/eco_drc.rpt -verbose 1
+macro_pin_keepout_remove
 global_connect
 
 write_db $out/6_3_eco.odb

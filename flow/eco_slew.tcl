@@ -178,7 +178,10 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
     if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
     odb::dbWire_destroy [$net getWire]
   }
+  source flow/macro_pin_keepout.tcl
+  macro_pin_keepout_add
   detailed_route -output_drc $out/reports/eco_slew_drc.rpt -verbose 1
+  macro_pin_keepout_remove
   global_connect
   write_db $out/6_eco.odb
   set violations [llength [regexp -all -inline {violation type} [exec cat $out/reports/eco_slew_drc.rpt]]]

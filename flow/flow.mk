@@ -120,7 +120,7 @@ $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/stamps/grt
 	$(OPENROAD) flow/grt.tcl > $(FLOW_OUT)/logs/5_grt.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/5_grt.log; false)
 	@grep -E '^global route' $(FLOW_OUT)/logs/5_grt.log
 
-$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/5_grt.odb flow/setup.tcl flow/route.tcl FORCE
+$(FLOW_OUT)/stamps/route: $(FLOW_OUT)/5_grt.odb flow/setup.tcl flow/route.tcl flow/macro_pin_keepout.tcl FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/stamps/route
@@ -146,7 +146,7 @@ $(FLOW_OUT)/6_2_eco.odb: $(FLOW_OUT)/stamps/eco
 
 # detailed route of the repaired database from its guides, then slew and hold in both modes on its extraction, with
 # a second route where that changed the netlist
-$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/setup_shift.tcl flow/eco_hold_shift.tcl flow/eco_slew.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/macro_pin_keepout.tcl flow/setup_shift.tcl flow/eco_hold_shift.tcl flow/eco_slew.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco_route

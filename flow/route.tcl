@@ -5,7 +5,10 @@ read_db $out/5_grt.odb
 source $platform/setRC.tcl
 
 set_routing_layers -signal M2-M7 -clock M6-M7
+source flow/macro_pin_keepout.tcl
+macro_pin_keepout_add
 detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+macro_pin_keepout_remove
 
 write_db $out/6_route.odb
 
