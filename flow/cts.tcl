@@ -297,8 +297,9 @@ unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
 repair_timing -hold -hold_margin 10 -setup_margin 50 -max_iterations 2000
 unset_path_exceptions -to [get_ports tx_lane*]
 global_connect
+# no optimize_mirroring after the tree: it turns a few neighbouring flops either way between two runs at one
+# thread count, and the runs then differ (run r26's trials t21 and t22)
 detailed_placement
-optimize_mirroring
 check_placement -verbose
 
 # nets named like an instance

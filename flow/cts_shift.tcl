@@ -29,7 +29,7 @@ unset_path_exceptions -hold -to [all_outputs]
 global_connect
 # the links of a dense flop array all take buffers, which may have to move a little further than usual
 detailed_placement -max_displacement {1000 200}
-optimize_mirroring
+# no optimize_mirroring, as in the tree stage: it made runs at one thread count differ
 check_placement -verbose
 
 write_db $out/5_cts.odb
