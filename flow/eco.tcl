@@ -74,6 +74,7 @@ foreach pin [all_registers -clock_pins] {
 }
 set split 0
 set copies 0
+set lane_taps_kept 0
 foreach net [dict keys $slow_nets] {
   set driver ""
   set sinks {}
@@ -86,6 +87,13 @@ foreach net [dict keys $slow_nets] {
     }
   }
   if {$driver eq "" || ![string match BUF* [[$driver getMaster] getName]]} continue
+  # the rx and tx lane taps keep their nets whole, as in the tree stage: the tap search balanced each lane on them,
+  # and copies at the middles of sink groups left lone flops 17 ps ahead of their lane (run r26, rx lane 5, whose
+  # three taps read 45.3 to 46.7 ps of slew at SS and 41 to 43 ps at TT)
+  if {[regexp {^(rx|tx)_(lane|fclk)} [$driver getName]]} {
+    incr lane_taps_kept
+    continue
+  }
   set input_net [[$driver findITerm A] getNet]
   set groups [sink_groups $sinks]
   foreach group $groups {
@@ -114,7 +122,7 @@ foreach net [dict keys $slow_nets] {
   }
   incr split
 }
-puts "eco clock leaf nets split: $split, driver copies: $copies"
+puts "eco clock leaf nets split: $split, driver copies: $copies, lane tap nets kept whole: $lane_taps_kept"
 
 # placement estimates under the extraction, which is read again. nets new since the route and every net that the
 # repair below changes get a Steiner estimate in place of no wire, which left r16's hold buffers without their
