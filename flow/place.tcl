@@ -68,6 +68,42 @@ foreach bterm [$block getBTerms] {
 }
 puts "tx output stage cells moved to their pins: $moved"
 
+# rx capture flops at their pins
+# the placer drew the capture flops toward the receive logic, up to 90 um from their pins, and the start bits'
+# flops furthest (run r26: lane 5's at y = 76 um, its pins at 121 to 142 um), so each lane's taps drove 17 flops
+# spread over 50 to 84 um, and the lanes' capture clocks reached 188.5 ps at the slow corner and spread by up to
+# 24 ps within a lane. each bit's input buffer, its two capture flops, the inverter after the falling-edge flop and
+# the flop behind it move beside the bit's pin and are legalized there
+set lane_cells {}
+foreach inst [$block getInsts] {
+  if {[regexp {^u_receive/g_lane\\?\[(\d+)\\?\]\.u_lane/(fall_capture|odd_beat|even_beat)\\?\[(\d+)\\?\]} \
+         [$inst getName] -> lane kind bit]} {
+    dict lappend lane_cells "rx_lane$lane\[$bit\]" $inst
+    if {$kind eq "even_beat"} {
+      set driver [[[$inst findITerm D] getNet] getFirstOutput]
+      if {[string match INV* [[[$driver getInst] getMaster] getName]]} {
+        dict lappend lane_cells "rx_lane$lane\[$bit\]" [$driver getInst]
+      }
+    }
+  }
+}
+set moved 0
+foreach bterm [$block getBTerms] {
+  if {![string match rx_lane* [$bterm getName]]} continue
+  if {![dict exists $lane_cells [$bterm getName]] || [llength [dict get $lane_cells [$bterm getName]]] != 4} {
+    error "rx capture cells of [$bterm getName] not found"
+  }
+  set buffer [[lindex [[$bterm getNet] getITerms] 0] getInst]
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 300)}]
+  foreach inst [list $buffer {*}[dict get $lane_cells [$bterm getName]]] {
+    $inst setLocation $x $y
+    incr moved
+  }
+}
+puts "rx capture cells moved to their pins: $moved"
+
 # scan_en and scan_mode are held constant in this mode, so their case analysis is lifted while the nets are buffered
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
