@@ -284,6 +284,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 2 (router and sign-off routing check, M4 end-of-line keep-out); sign-off drc passes
      - 56,990
+   * - r27
+     - ac62eb5
+     - make signoff from an empty build folder at 7531c58, routed, sign-off
+     - 94,163 final
+     - +6.6 (flow report, SS)
+     - 0
+     - +6.2 (fast, emu_clk)
+     - 0
+     - 0 (router and sign-off routing check)
+     - 56,990
 
 Records
 -------
@@ -314,4 +324,5 @@ Records
 - `r24: core_clk tree attempts on r22's stitched database <r24_core_tree_attempts.rst>`_
 - `r25: make signoff from an empty build folder for release 1.0 <r25_release.rst>`_
 - `r26: clock trunks on M6 and M7 and a slew pass after the ECO route <r26_release.rst>`_
+- `r27: rx capture flops at their pins, macro pin keep-out, lane taps kept whole, hold pass in a full run <r27_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_

@@ -2,18 +2,18 @@ name,figure,value
 mdm,bench_hit_cycles,3400
 mdm,bench_hit_latency_cycles,18
 mdm,bench_hit_lines,1200
-mdm,cell_area_um2,14903.6
+mdm,cell_area_um2,14885.8
 mdm,core_area_um2,56990.4
 mdm,die_area_um2,59128.9
 mdm,excepted_endpoints,43697
 mdm,exceptions,30
 mdm,hit_cycles_per_line,2.83333
-mdm,hold_slack_ns,-0.004528
+mdm,hold_slack_ns,-0.002351
 mdm,max_delays_ns,0.94
 mdm,multicycles,2
 mdm,period_ns,0.941
-mdm,power_mw,120.48
-mdm,setup_slack_ns,-0.009221
+mdm,power_mw,120.217
+mdm,setup_slack_ns,-0.008235
 mdm,synth_cells,80202
 mdm,timed_endpoints,64836
-mdm,wire_length_um,957369
+mdm,wire_length_um,956133
