@@ -5,7 +5,7 @@ The plan of the block was reviewed against its requirements by working concrete 
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Each row below is a fault found with its failing case, and the fix now in the specification.
 R13 to R17 are cases found later, whose fixes changed the architecture, R18 to R21 are faults found by
-the protocol models and the testbench, and R22 to R35 are faults found while closing the layout. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
+the protocol models and the testbench, and R22 to R37 are faults found while closing the layout. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
 *Protocol models*.
 
 .. list-table::
@@ -249,13 +249,12 @@ the protocol models and the testbench, and R22 to R35 are faults found while clo
        but the tree stage's databases differ and the runs part at global routing (emu_clk spread 231.0 ps against
        329.9 ps), so items within a few ps of their limit can fall either side.
      - medium
-     - Open. The ECO and the swap stage judge each item on the routed database of the run, so a run's misses are
-       its own, and ``signoff/pending`` rows are written from the run that they describe. Cause found: two tree
-       stage runs from r25's stitched database at 2 threads each (t21) differ only in the orientation of two
-       neighbouring flops, which ``optimize_mirroring`` flips one way or the other (r22 and r23 differ in the same
-       way on three). Without it in the tree sessions, two such runs (t22) wrote identical databases at both tree
-       steps. The change (``runs/r26_release/t22.patch``) is not yet in the flow, since no full run has taken it.
-     - r22, r23, r26 (t21, t22)
+     - Two tree stage runs from r25's stitched database at 2 threads each (t21) differ only in the orientation of
+       two neighbouring flops, which ``optimize_mirroring`` flips one way or the other (r22 and r23 differ in the
+       same way on three). Without it in the tree sessions, two such runs (t22) wrote identical databases at both
+       tree steps and at global routing. The tree sessions no longer run it (commit 4833f59). A run on another
+       thread count is still a different run, and ``signoff/pending`` rows are written from the run they describe.
+     - r22, r23, r26 (t21, t22), r27
    * - R33
      - The ECO repairs slew on placement estimates for the nets that it changes, and no slew pass followed the ECO
        route. r25's ECO split a ``scan_en`` net to 66 pins that it estimated at 228 ps, which read 344 ps once
@@ -277,12 +276,40 @@ the protocol models and the testbench, and R22 to R35 are faults found while clo
        cell of its own, in func mode and, from a read-only shift-mode session (``flow/eco_hold_shift.tcl``), in
        shift mode. Its first version (t23) asked for setup slack while it walked the hold path ends, which freed
        them (signal 11 in ``sta::Path::vertex``). On r26's ECO route (t24) it added 10 delay cells, and sign-off's
-       slack check then passed hold at every corner in both modes. Open until a full run has taken it.
-     - r26 (t23, t24)
+       slack check then passed hold at every corner in both modes. In r27 the pass found no endpoint within 5 ps and
+       added nothing, the swap stage closed one hold miss of -1.8 ps at FF, and sign-off passed hold at every corner
+       in both modes.
+     - r26 (t23, t24), r27
    * - R35
      - r26's three detailed routes each left the same two end-of-line keep-out markers on M4 at one pin of the OTT
        macro, between the route of ``ott_read_line[9]`` and the pins of two unused outputs beside it, and sign-off's
-       routing check fails on them. r25's placement routed clean there.
+       routing check fails on them. The route had dropped from M5 to M4 on the track between those two pins, 0.06 um
+       from the macro's edge: M4's keep-out reaches 48 nm ahead of a wire end and 24.25 nm to its sides, and a macro
+       pin sits on every other M4 track, so any M4 wire that ends between two pins that close to the edge marks
+       both. r25's placement routed clean there by chance.
      - medium
-     - Open, not yet worked.
-     - r26
+     - Every detailed route of the flow puts M3 and M5 obstructions over a 0.15 um strip beside each macro pin edge,
+       over the pins' span, and takes them off before the database is written (``flow/macro_pin_keepout.tcl``), so
+       no via can end an M4 wire there while each pin's own access still runs out on its track. r26's ECO route
+       database routed again with them ended with no violation (trial t25, against r26's two markers).
+     - r26, r27 (t25)
+   * - R36
+     - The ECO cuts each clock leaf net with a pin over 45 ps of slew at SS into groups of sinks within 20 um and
+       drives each group from a copy of the net's buffer. It also cut the rx lane taps, which the tree stage's tap
+       search had balanced and which its own split leaves whole. In r26 rx lane 5's three taps read 45.3 to 46.7 ps
+       (41 to 43 ps at TT, against sign-off's 60 ps clock-pin limit there), and the copies left lone flops 17 ps
+       ahead of the lane: 23.7 ps of capture spread at SS against 20 ps.
+     - medium
+     - The ECO's split keeps the rx and tx lane taps whole, as the tree stage does (commit f6660ce).
+     - r26, r27
+   * - R37
+     - The placer drew the rx capture flops toward the receive logic, up to 90 um from their pins, and the start
+       bits' flops furthest (r26: lane 5's at y = 76 um, its pins at 121 to 142 um). Each lane tap then drove 17
+       flops spread over 50 to 84 um, and the lanes' latest capture flops reached 188.5 ps at SS, against the
+       specification's capture budget of 152 ps, which assumes the flops beside their pins.
+     - medium
+     - After global placement the place stage moves each bit's input buffer, its two capture flops, the inverter
+       after the falling-edge flop and the beat flop behind it beside the bit's pin (commit 7531c58). At global
+       route every lane's capture clocks then spread by 1.0 to 2.0 ps, at 162.3 to 168.4 ps (trial t26 and r27).
+       The receive FIFO's gated branches, which the lanes had hidden, now set rx_clk's latest arrival.
+     - r27 (t26)

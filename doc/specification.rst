@@ -401,6 +401,9 @@ the taps of four lanes, one tap for the rising and one for the falling capture f
 the drive, and where needed a delay buffer ahead of it, that brings its flops to a common arrival. The budget to the
 latest capture flop at SS is 42 ps for the pin and multiplexer, 33 ps for the trunk buffer, 37 ps for the branch
 buffer and 40 ps for the tap and its wire, 152 ps in all, which leaves 28 ps of the 180 ps limit for the route.
+The place stage moves each bit's input buffer, its capture flops and the beat flop behind them beside the bit's
+pin, where this budget places them. In run r27 the latest capture flop reads 161.6 ps at SS, and the receive FIFO's
+entries, each behind its gate, one buffer level and a leaf buffer, set rx_clk's latest arrival at 185.0 ps.
 
 TX output
 ~~~~~~~~~
