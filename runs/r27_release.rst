@@ -2,10 +2,13 @@ r27: rx capture flops at their pins, macro pin keep-out, lane taps kept whole, h
 ======================================================================================================
 
 ``make NUM_CORES=11 SIGNOFF_CORES=11 signoff`` ran in a fresh clone with an empty build folder at commit 7531c58,
-from 06:02 to 08:57 (2 h 55 min). Commit 59ab97e, which changes only ``signoff/pending``, was pulled into the clone before the
-sign-off step read the file; its rows come from ``signoff run --only slack``, ``--only electrical,clocks`` and
-``--only routing`` on the run's final database, each in a folder of its own, and from the own clock check. The run
-was on 11 threads, as r26.
+from 06:02 to 08:57 (2 h 55 min). Commit 59ab97e, which changes only ``signoff/pending``, was pulled into the clone
+before the sign-off step read the file; its rows come from ``signoff run --only slack``, ``--only
+electrical,clocks`` and ``--only routing`` on the run's final database, each in a folder of its own, and from the
+own clock check. The run was on 11 threads, as r26.
+
+Tools: signoff 1.6d, OpenROAD 26Q2 with the installed OpenROAD-flow-scripts, Yosys 0.69+post, KLayout 0.30.8,
+Verilator 5.046 and Icarus Verilog 13.0.
 
 It carries five flow changes against r26 (commit 0254334):
 
@@ -22,13 +25,13 @@ Stages
 ------
 
 Global routing passed its gate with no overflow at -42.1 ps setup and 0.0 ps hold. Detailed routing, the ECO route
-and the slew pass's route each ended with no violation. The shift ECO repaired 6 hold misses at FF (-12.8 ps) with 541 hold buffers, the hold margin included. The
-functional ECO split 27 clock leaf nets with 24 driver copies and kept every lane tap whole (none was over its
-45 ps threshold), buffered 115 slow nets with 175 buffers and added 223 hold buffers. The hold pass found no
-endpoint within 5 ps of hold at FF in either mode on the ECO route's extraction and added no cell. The slew pass
-found 9 pins over 320 ps on 17 nets, resized 10 cells and added 15, and after its route no pin was over 320 ps.
-The swap stage closed one setup miss (-4.1 ps at SS) and one hold miss (-1.8 ps at FF) with 22 swaps. The final
-database has 94,163 cells, 30.1% of them SLVT, at 58.4% utilization. The stage lines are in
+and the slew pass's route each ended with no violation. The shift ECO repaired 6 hold misses at FF (-12.8 ps) with
+541 hold buffers, the hold margin included. The functional ECO split 27 clock leaf nets with 24 driver copies and
+kept every lane tap whole (none was over its 45 ps threshold), buffered 115 slow nets with 175 buffers and added 223
+hold buffers. The hold pass found no endpoint within 5 ps of hold at FF in either mode on the ECO route's extraction
+and added no cell. The slew pass found 9 pins over 320 ps on 17 nets, resized 10 cells and added 15, and after its
+route no pin was over 320 ps. The swap stage closed one setup miss (-4.1 ps at SS) and one hold miss (-1.8 ps at FF)
+with 22 swaps. The final database has 94,163 cells, 30.1% of them SLVT, at 58.4% utilization. The stage lines are in
 ``r27_release/stage_lines.txt``.
 
 Flow report on the final database (the ``tx_fclk`` rows mix both corners' latencies in one session and are not
@@ -137,6 +140,11 @@ Each ran in a folder of its own, on copies of r26's databases or of t26's.
 - t28: t27 with those eight gates as ICGx8DC (``r27_release/t28.patch``), 4 threads: 188.2 ps in the flow's report,
   and 210.3 ps in the own check at SS against t26's 199.9 ps on the same stage's estimates
   (``r27_release/t28_cts_clocks.txt``). Not taken.
+- t29 and t30, after the run: t27 with each of the eight gates moved to the middle of its leaf buffers, so that the
+  long wire is the driver's (``r27_release/t29.patch``; the gate cell from ``RX_GATE_MASTER``), as ICGx4 (t29, 3
+  threads) and ICGx8DC (t30, 4 threads): 200.2 ps and 188.4 ps in the flow's report after the tree, against t26's
+  188.3 ps (``r27_release/t29_t30_cts_clocks.txt``). Not taken: with the buffer level gone the gate drives eight
+  leaf buffers, and its delay grows by what the level saved, wherever it stands.
 
 What stays open
 ---------------

@@ -126,7 +126,8 @@ Open, each with its figure in `signoff/pending`, after at least three well-found
   four-way H-tree, 64 taps), gate sizing with head balance (r24, and t18 in r26), and the trunk on M6 and M7 (r26).
 - rx_clk insertion (185.0 ps at SS against 180 ps), set by the receive FIFO's gated entries now that the capture
   flops sit beside their pins (161.6 ps at most). Attempts: r20's lane tap search, r26's trunk on M6 and M7, r27's
-  capture flops at the pins, and r27's trials t27 and t28, in which each FIFO gate drove its leaf buffers directly
-  (slower, since the gates sit beside the multiplexer and their leaf buffers spread over the entries).
+  capture flops at the pins, and r27's trials t27 to t30, in which each FIFO gate drove its leaf buffers directly,
+  from beside the multiplexer or from their middle, as ICGx4 or ICGx8DC (no faster: the gate's delay grows by what
+  the buffer level saved).
 - The planned 50,000 cells are corrected to about 84,000 placed, because `MSHR_ENTRIES` is already at the end of
   its range (run r02).
