@@ -38,8 +38,10 @@ ports, electrical, routing, IR drop, drc, lvs, equivalence, gate-level simulatio
 What fails is the tx lanes against `tx_fclk`, and in the own checks core_clk skew and insertion and rx_clk
 insertion. Sign-off's figures are in `runs/signoff.csv`, and every failing item is in `signoff/pending`.
 
-Runs at one thread count now repeat through global routing (review row R32, trial t22 in r26's record); a run on
-another thread count is a different run.
+The tree sessions no longer run `optimize_mirroring`, the cause found for two runs at one thread count that
+differed (review row R32): without it, two runs of the tree stage and global routing from one stitched database at
+2 threads wrote identical databases (trial t22 in r26's record). Whether whole runs now repeat has not been run;
+a run on another thread count is a different run.
 
 Every figure rests on the kit's typical-only SRAM views, so all timing and power figures are estimates.
 
@@ -110,8 +112,8 @@ over all lanes (r26's lane 5 miss closed, review rows R36 and R37), the TX skew 
 the SLVT share, the scan flush and the four-state reset, and core_clk register skew and insertion and rx_clk
 insertion at TT and FF. The hand-off views (`make views`: GDS, LEF with its supply pins, Liberty at SS, TT and FF
 one session each with a min library of early clock-to-output delays for each, scan netlist and chain description,
-SPEF and both modes' SDC) are built by the same run. Runs at one thread count repeat through global routing
-(review row R32).
+SPEF and both modes' SDC) are built by the same run. The cause found for runs at one thread count that differed,
+`optimize_mirroring` in the tree sessions, is out of the flow (review row R32).
 
 Open, each with its figure in `signoff/pending`, after at least three well-founded attempts:
 - The tx lanes against `tx_fclk` in sign-off: -8.2 ps of setup at SS, -1.3 ps at TT, and -2.4 ps of hold at SS
