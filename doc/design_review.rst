@@ -300,7 +300,8 @@ the protocol models and the testbench, and R22 to R37 are faults found while clo
        (41 to 43 ps at TT, against sign-off's 60 ps clock-pin limit there), and the copies left lone flops 17 ps
        ahead of the lane: 23.7 ps of capture spread at SS against 20 ps.
      - medium
-     - The ECO's split keeps the rx and tx lane taps whole, as the tree stage does (commit f6660ce).
+     - The ECO's split keeps the rx and tx lane taps whole, as the tree stage does (commit f6660ce). In r27, with
+       the capture flops at their pins (R37), no lane tap came near the threshold.
      - r26, r27
    * - R37
      - The placer drew the rx capture flops toward the receive logic, up to 90 um from their pins, and the start
@@ -310,6 +311,7 @@ the protocol models and the testbench, and R22 to R37 are faults found while clo
      - medium
      - After global placement the place stage moves each bit's input buffer, its two capture flops, the inverter
        after the falling-edge flop and the beat flop behind it beside the bit's pin (commit 7531c58). At global
-       route every lane's capture clocks then spread by 1.0 to 2.0 ps, at 162.3 to 168.4 ps (trial t26 and r27).
+       route every lane's capture clocks then spread by 1.0 to 2.0 ps, at 162.3 to 168.4 ps (trial t26 and r27),
+       and on r27's final database by 3.3 to 6.1 ps at SS, 9.2 ps over all lanes.
        The receive FIFO's gated branches, which the lanes had hidden, now set rx_clk's latest arrival.
      - r27 (t26)
