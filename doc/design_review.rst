@@ -301,7 +301,7 @@ the protocol models and the testbench, and R22 to R37 are faults found while clo
        ahead of the lane: 23.7 ps of capture spread at SS against 20 ps.
      - medium
      - The ECO's split keeps the rx and tx lane taps whole, as the tree stage does (commit f6660ce). In r27, with
-       the capture flops at their pins (R37), no lane tap came near the threshold.
+       the capture flops at their pins (R37), no lane tap was over the threshold.
      - r26, r27
    * - R37
      - The placer drew the rx capture flops toward the receive logic, up to 90 um from their pins, and the start
