@@ -117,16 +117,17 @@ SPEF and both modes' SDC) are built by the same run. The cause found for runs at
 
 Open, each with its figure in `signoff/pending`, after at least three well-founded attempts:
 - The tx lanes against `tx_fclk` in sign-off: -8.2 ps of setup at SS, -1.3 ps at TT, and -2.4 ps of hold at SS
-  (r27). With the locked 30 ps of setup uncertainty against the 60 ps output budget and no common-path credit,
+  (r27; the best figures are -8.1 ps and -1.1 ps in r25 and -1.4 ps in r26). With the locked 30 ps of setup uncertainty against the 60 ps output budget and no common-path credit,
   each stage from `tx_clk` reads 10 to 35% apart between its early and late path, which leaves about 9 ps of lane
   tap spread and the late falling edge of `tx_fclk` over the window (run r20). Attempts: r12's output cell, r14's
   lane trunks, r20's balanced taps and fast output cells.
 - core_clk skew (92.7 ps at SS over the registers, 121.9 ps with the macro clock pins) and insertion (412.4 ps at
-  SS); at TT and FF the register skew and the insertion pass. The macros hang about 30 ps ahead of the mean
+  SS; the best figures are 92.2 ps and 406.3 ps in r26, and 121.9 ps with the macros in r27); at TT and FF the
+  register skew and the insertion pass. The macros hang about 30 ps ahead of the mean
   register arrival, and the latest registers sit behind a gate copy and the buffer that a slow-net split adds after
   it. Attempts: the H-tree with a head for every cluster (r19), three other structures (r24: smaller clusters, a
   four-way H-tree, 64 taps), gate sizing with head balance (r24, and t18 in r26), and the trunk on M6 and M7 (r26).
-- rx_clk insertion (185.0 ps at SS against 180 ps), set by the receive FIFO's gated entries now that the capture
+- rx_clk insertion (185.0 ps at SS against 180 ps, the best figure so far), set by the receive FIFO's gated entries now that the capture
   flops sit beside their pins (161.6 ps at most). Attempts: r20's lane tap search, r26's trunk on M6 and M7, r27's
   capture flops at the pins, and r27's trials t27 to t30, in which each FIFO gate drove its leaf buffers directly,
   from beside the multiplexer or from their middle, as ICGx4 or ICGx8DC (no faster: the gate's delay grows by what
