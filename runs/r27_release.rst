@@ -114,7 +114,8 @@ With the capture cells beside their pins, each lane's latest capture flop reads 
 lane spreads by 6.1 ps or less; r26's lane 5 miss is closed. rx_clk's latest register is now in the receive FIFO
 (``g_entry[1].entry_data[256]`` at 185.0 ps), behind its entry gate, one buffer level and a leaf buffer; the lanes
 had hidden it. The core_clk figures are within a few ps of r26's: the latest register is the same
-(``u_response/g_line[3].line_data[60]``), and the macros still hang about 30 ps ahead of the mean register arrival.
+(``u_response/g_line[3].line_data[60]``), and the OTT macro's clock pin (290.5 ps) sets the early end of the skew
+with the macros, as in r26.
 The global route table is in ``r27_release/grt_clocks.txt``.
 
 Views

@@ -40,7 +40,7 @@ insertion. Sign-off's figures are in `runs/signoff.csv`, and every failing item 
 
 The tree sessions no longer run `optimize_mirroring`, the cause found for two runs at one thread count that
 differed (review row R32): without it, two runs of the tree stage and global routing from one stitched database at
-2 threads wrote identical databases (trial t22 in r26's record). Whether whole runs now repeat has not been run;
+2 threads wrote identical databases (trial t22 in r26's record). No whole run has been repeated to check it, and
 a run on another thread count is a different run.
 
 Every figure rests on the kit's typical-only SRAM views, so all timing and power figures are estimates.
@@ -123,8 +123,8 @@ Open, each with its figure in `signoff/pending`, after at least three well-found
   lane trunks, r20's balanced taps and fast output cells.
 - core_clk skew (92.7 ps at SS over the registers, 121.9 ps with the macro clock pins) and insertion (412.4 ps at
   SS; the best figures are 92.2 ps and 406.3 ps in r26, and 121.9 ps with the macros in r27); at TT and FF the
-  register skew and the insertion pass. The macros hang about 30 ps ahead of the mean
-  register arrival, and the latest registers sit behind a gate copy and the buffer that a slow-net split adds after
+  register skew and the insertion pass. The macros hung about 30 ps ahead of the mean
+  register arrival in r26, and the latest registers sit behind a gate copy and the buffer that a slow-net split adds after
   it. Attempts: the H-tree with a head for every cluster (r19), three other structures (r24: smaller clusters, a
   four-way H-tree, 64 taps), gate sizing with head balance (r24, and t18 in r26), and the trunk on M6 and M7 (r26).
 - rx_clk insertion (185.0 ps at SS against 180 ps, the best figure so far), set by the receive FIFO's gated entries now that the capture
