@@ -40,7 +40,7 @@ the protocol models and the testbench, and R22 to R37 are faults found while clo
        credit is left.
      - high
      - A request that finds no free MSHR, no free victim entry or all ways held stays at the head of the issue
-       queue and retries when one is freed, with nothing passing it (rule 7).
+       queue and retries when one is freed, and no request to its set passes it (rule 7).
      - Murphi message model (deadlock), ``test=writes`` with a slow emulator
    * - R4
      - Read X misses, the host writes X, then sends hits to other sets. The write stalls all issue for more than 65

@@ -275,7 +275,8 @@ data belongs to.
      - CRC
 
 A request field is 42 bits: bit 0 valid, bit 1 write (0 for a read), bits 7:2 the tag, bits 41:8 the line
-address (byte address bits 39:6). Request 0 is older than request 1.
+address (byte address bits 39:6). Request 0 is older than request 1. The block ignores the other bits of a
+request field or slot descriptor whose valid bit is low, and the data of a slot whose descriptor is not valid.
 
 .. list-table:: TX header, block to host
    :header-rows: 1
@@ -388,7 +389,8 @@ told apart from the answer to the new one.
 The link goes down, and stays down until the next core reset, when any of these happens in the init or up state:
 a flit fails its CRC, a beat breaks the start bit rule, ``rx_rst_n`` or ``tx_rst_n`` is asserted, or software
 writes ``CTRL.LINK_DOWN``. A start bit rule error is a beat in which the eight start bits differ, a start bit in
-beats 1 to 3 of a flit, or a flit that starts after a falling edge. CRC and start bit errors are counted.
+beats 1 to 3 of a flit, or a flit that starts after a falling edge. CRC errors are counted once a flit, and start
+bit rule errors once for each ``rx_clk`` cycle whose two beats break the rule.
 
 While the link is down the block keeps the host's completed writes. Requests that had fully arrived before the
 link went down are still performed, but their completions are not sent. Writes whose chunks had not all arrived
@@ -416,8 +418,9 @@ reset.
 
 An emulator reset makes the emulator drop every fetch that it has not fully answered, while every write-back
 whose four beats it accepted is still performed. After an emulator reset alone the block sends again, in the
-original order, every fetch whose four beats it had not received and every write-back whose four beats had
-not been accepted. A partly received fetch line is discarded.
+original order, every fetch whose line it had not yet taken in, so a fetch answered just before the reset can be
+sent again, and every write-back whose four beats had not been accepted. A partly received fetch line is
+discarded.
 
 After a core reset alone, the block still accepts and discards every fetch beat owed for commands sent before
 the reset, and sends no new command until all of them have arrived.
@@ -428,8 +431,9 @@ Registers
 The register port is an APB4 slave at 32 bits. Every register is 32 bits wide at a word address, and
 ``apb_paddr[1:0]`` is ignored. ``apb_pprot`` is ignored. A transfer to an address not in the table, or a write
 to a read-only register, completes with ``apb_pslverr`` high and changes nothing. Reads of the core-domain
-registers take wait states for a handshake into ``core_clk`` and complete in at most 12 ``apb_clk`` cycles. While
-``core_rst_n`` is asserted they return zero.
+registers and writes of ``CTRL`` take wait states for a handshake into ``core_clk`` and complete in at most 12
+``apb_clk`` cycles. While ``core_rst_n`` is asserted they return zero. A read that overlaps an edge of
+``core_rst_n`` returns zero or the register's value.
 
 .. list-table::
    :header-rows: 1
@@ -455,7 +459,8 @@ registers take wait states for a handshake into ``core_clk`` and complete in at 
      - RO
      - 0
      - bits 1:0 ``LINK``; bit 2 ``CLEAN``; bit 3 ``CRC_ERROR``; bit 4 ``START_ERROR``; bit 5 ``RX_RESET``;
-       bit 6 ``TX_RESET``; bit 7 ``SOFT_DOWN``. Bits 3 to 7 say what took the link down and hold until core reset
+       bit 6 ``TX_RESET``; bit 7 ``SOFT_DOWN``; bits 31:8 read as zero. Bits 3 to 7 say what took the link down and
+       hold until core reset
    * - 0x00C
      - ``SCRATCH``
      - RW
@@ -495,12 +500,12 @@ registers take wait states for a handshake into ``core_clk`` and complete in at 
      - ``WRITEBACKS``
      - RO
      - 0
-     - write-backs accepted by the emulator
+     - write-backs accepted by the emulator; commands sent before the last core reset are not counted
    * - 0x02C
      - ``FETCHES``
      - RO
      - 0
-     - fetch lines received from the emulator
+     - fetch lines received from the emulator; commands sent before the last core reset are not counted
 
 ``CTRL`` writes are ignored while the core is in reset. The counters are 32 bits, wrap, and are cleared by core
 reset and by ``CTRL.CLEAR``. ``SCRATCH`` is cleared by ``apb_rst_n`` only.
@@ -521,7 +526,8 @@ be asserted alone or with others, in any order.
    * - ``core_rst_n``
      - 40 ns
      - the cache's state (tags are swept invalid after the reset), every request and credit, the core side of
-       every FIFO, the counters and link state; the link restarts with an init flit
+       every FIFO, the counters and link state, the RX capture, and the TX FIFO and output cells, which drive
+       every lane and ``tx_fclk`` low; the link restarts with an init flit
    * - ``rx_rst_n``
      - 8 ns
      - the RX capture and the RX FIFO; the link goes down

@@ -201,8 +201,9 @@ which C3 writes the tag store.
 Rule 7 is decided in C2, where the MSHR, victim entry and held-way information is exact. A lookup that finds
 no free MSHR, no free victim entry or every way of its set held is not lost: it enters a four-entry retry queue
 in the lookup unit, which blocks new requests and reissues its entries in order once the miss unit frees a
-resource. Only the two operations already in C0 and C1 can pass it, and rule 1 puts those on other sets, so
-requests to one line keep their order. The pipeline model applies the rule at C0 instead, which is stricter.
+resource. The operations already in C0 and C1 can pass it, and so can a new request that issues while it
+retries. Rule 1 puts all of them on other sets, so requests to one line keep their order. The pipeline model
+applies the rule at C0 instead, which is stricter.
 
 A write hit to a way that is already dirty writes no tag row and costs no issue cycle. The victim's line
 address is kept in spare rows 32 to 63 of the fill buffer pair, so the lookup issues no fetch fill in a cycle in

@@ -240,15 +240,17 @@ These points are not stated by the interface or microarchitecture and were fixed
 
 - Requests are ordered by the arrival of their headers. A read that arrives behind a write whose chunks are
   still arriving waits behind it in the issue queue and returns its data.
-- Rule 7 is applied at issue. A new request issues only when the free MSHRs and the free victim entries each
-  outnumber the new requests in C1 to C3, and fewer than all ways of its set are held (counting a new request
-  on that set in C3). The head therefore never fails in C2, nothing passes it, and it retries each cycle.
-  Hits wait too while the MSHRs or the victim entries are used up.
+- The pipeline model applies rule 7 at issue, while the block decides it in C2. A new request issues only
+  when the free MSHRs and the free victim entries each outnumber the new requests in C1 to C3, and fewer than
+  all ways of its set are held (counting a new request on that set in C3). The head therefore never fails in
+  C2, nothing passes it, and it retries each cycle. Hits wait too while the MSHRs or the victim entries are
+  used up.
 - A write hit writes the tag row only when it sets the dirty bit. A read hit and a link write no tags.
 - A miss writes its way invalid with the new tag in C3 and leaves LRU alone. The fill makes the way most
   recently used.
-- A write-back that the emulator accepted but whose ``wb_done`` was lost in an emulator reset is sent again.
-  This is harmless, because every later command to the line is sent again behind it.
+- The model allows a write-back that the emulator accepted but whose ``wb_done`` was lost in an emulator reset
+  to be sent again, although the block sends again only write-backs that were not accepted. This is harmless,
+  because every later command to the line is sent again behind it.
 - A host init flit in the up state is a protocol error.
 - The recovery core reset keeps the emulator's data. A core reset in mid-traffic loses the cache, and the
   data of every line is then unknown to the host until it writes the line again.

@@ -475,7 +475,7 @@ The pipeline has five stages, C0 to C4, given in *Microarchitecture*, Request pi
 request, a replay of a linked request, a fill, or a step of the sweep or the flush. The tag store is read in C1 and
 registered, the hit is decided in C2, the banks and the tag store are written in C3, and the read data is
 registered beside the banks in C4. These rules are the complete hazard policy, and the pipeline model described in
-*Protocol models* checks them as written.
+*Protocol models* checks them with rule 7 applied at issue, which is stricter.
 
 #. New requests issue in arrival order. Any two operations on one set, fills and replays included, issue at least
    three cycles apart.
@@ -490,8 +490,10 @@ registered beside the banks in C4. These rules are the complete hazard policy, a
    nothing, because its fill comes from the write-data buffer.
 #. A read or write that finds an MSHR on its line is linked to that MSHR behind the requests already linked, and
    waits in the OTT.
-#. A request that finds no free MSHR, no free victim entry, or all four ways of its set held by MSHRs stays at the
-   head of the issue queue. It retries when an MSHR or a victim entry is freed, and nothing passes it.
+#. A request that finds no free MSHR, no free victim entry, or all four ways of its set held by MSHRs waits in the
+   retry queue, and no new request issues while it waits there. It retries when an MSHR or a victim entry is freed.
+   No request to its set passes it. Requests to other sets can pass it: those already in C0 and C1 when it stalls,
+   and a new request that issues while it retries.
 #. A fill issues as an operation. It writes the line and makes the way valid and most recently used, clean after a
    fetch and dirty after a write miss. A write miss's fill returns the write's credits. The linked requests then
    replay in arrival order, and the MSHR is freed once the last of them has issued.
@@ -632,8 +634,8 @@ new request.
      - Minimum length
    * - ``core_rst_n``
      - core, rx, tx, emu, apb
-     - apb and core
-     - 2 x 10 + 2 x 0.94 = 21.9 ns
+     - emulator FIFOs
+     - 4 x 8 + 2 x 0.94 = 33.9 ns
      - 40 ns
    * - ``emu_rst_n``
      - emu, core
@@ -656,10 +658,10 @@ new request.
      - 2 x 1.0 + 2 x 0.94 = 3.9 ns
      - 8 ns
 
-Each minimum is about twice the need, and is a whole number of periods of the slowest clock reached: four
-``apb_clk`` or five ``emu_clk`` periods for 40 ns, and eight ``rx_clk`` or ``tx_clk`` periods for 8 ns. The clocks
-of all domains that a reset reaches must run while it is asserted, because the functional flops are cleared at
-clock edges.
+Each minimum except that of ``core_rst_n`` is about twice the need, and each is a whole number of periods of the
+slowest clock reached: four ``apb_clk`` or five ``emu_clk`` periods for 40 ns, and eight ``rx_clk`` or ``tx_clk``
+periods for 8 ns. The clocks of all domains that a reset reaches must run while it is asserted, because the
+functional flops are cleared at clock edges.
 
 Sizes and margins
 -----------------
