@@ -4,7 +4,7 @@ KIT_CELLS     := $(FLOW_HOME)/platforms/asap7/verilog/stdcell
 
 MDM_RTL ?= $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 
-.PHONY: check-clocks check-reset
+.PHONY: check-clocks check-reset check-reset-rule
 
 # clock and cell targets on the routed database, one session for each corner and mode
 CLOCK_DB   ?= $(firstword $(wildcard $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_route.odb))
@@ -24,3 +24,8 @@ check-reset:
 	vvp -n $(CHECKS_OUT)/reset/reset_xcheck.vvp > $(CHECKS_OUT)/reset/run.log 2>&1; status=$$?; \
 	  cat $(CHECKS_OUT)/reset/run.log; \
 	  test $$status -eq 0 && grep -q '^RESET CHECK PASSED' $(CHECKS_OUT)/reset/run.log
+
+# registers that read a synchronized reset as data but are not cleared by it, on the rtl in functional mode
+check-reset-rule:
+	@mkdir -p $(CHECKS_OUT)/reset_rule
+	python3 scripts/reset_rule.py --platform $(FLOW_HOME)/platforms/asap7 --out $(CHECKS_OUT)/reset_rule
