@@ -116,7 +116,8 @@
       "+test=emu_reset",
       "+test=apb_reset",
       "+test=resets",
-      "+test=replacement"
+      "+test=replacement",
+      "+test=drain"
     ],
     "timescale": "1ns/1ps"
   },

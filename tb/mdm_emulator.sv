@@ -34,6 +34,7 @@ module mdm_emulator (
   line_data_t writeback_data = '0;
   int writeback_beats = 0;
   line_addr_t writeback_log[$];
+  longint writeback_start_cycles[$];
 
   longint cycle = 0;
   int fetch_commands = 0;
@@ -149,8 +150,10 @@ module mdm_emulator (
                             sampled_address));
         end
         if (sampled_write) begin
-          if (writeback_beats == 0)
+          if (writeback_beats == 0) begin
             writeback_line = sampled_address[39:6];
+            writeback_start_cycles.push_back(cycle);
+          end
           else if (sampled_address[39:6] != writeback_line)
             error($sformatf("write-back beat %0d for %h inside the write-back of %h", writeback_beats,
                             sampled_address, {writeback_line, 6'b0}));

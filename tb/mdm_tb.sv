@@ -538,6 +538,7 @@ module mdm_tb;
       "apb_reset": test_apb_reset();
       "resets": test_resets();
       "replacement": test_replacement();
+      "drain": test_drain();
       default: begin
         configured = 1;
         error($sformatf("unknown test %s", test_name));

@@ -829,3 +829,92 @@
     drain();
     check_register(READ_MISSES, 32, "READ_MISSES");
   endtask
+
+  // link-down flush of a fully dirty cache, with the emulator always ready
+  task automatic test_drain();
+    line_addr_t lines[128][4];
+    line_data_t values[128][4];
+    int written_back[line_addr_t];
+    longint starts[$];
+    int skip;
+    int intervals;
+    longint shortest;
+    longint longest;
+    real cycles_per_line;
+    watchdog_ns = 80000.0;
+    power_on();
+    emu.ready_percent = 100;
+
+    set_step("every way of every set written dirty");
+    for (int k = 0; k < 4; k++)
+      for (int s = 0; s < 128; s++) begin
+        lines[s][k] = make_line(s, {24'(random_tag()), 3'(k)});
+        values[s][k] = random_line();
+        host.queue_write(lines[s][k], values[s][k]);
+      end
+    drain();
+    check_register(WRITE_MISSES, 512, "WRITE_MISSES");
+    check_register(WRITE_HITS, 0, "WRITE_HITS");
+    if (emu.writeback_log.size() != 0 || emu.fetch_commands != 0)
+      error($sformatf("%0d write-backs and %0d fetches before the link-down", emu.writeback_log.size(),
+                      emu.fetch_commands));
+
+    set_step("flush");
+    emu.writeback_start_cycles.delete();
+    host.down_expected = 1;
+    host.settle_mode = SETTLE_BY_TIME;
+    host.settle_time = $realtime;
+    apb_write(CTRL, 32'h1);
+    wait_down();
+    wait_clean(60000.0);
+    check_register(STATUS, 32'h87, "STATUS after clean");
+    check_register(WRITEBACKS, 512, "WRITEBACKS");
+
+    set_step("write-back rate");
+    starts = emu.writeback_start_cycles;
+    skip = 8;
+    intervals = starts.size() - 1 - 2 * skip;
+    if (intervals < 400) begin
+      error($sformatf("%0d write-backs in the flush, too few to measure 400 back-to-back intervals", starts.size()));
+    end
+    else begin
+      shortest = 1000;
+      longest = 0;
+      for (int i = skip + 1; i < starts.size() - skip; i++) begin
+        if (starts[i] - starts[i-1] < shortest)
+          shortest = starts[i] - starts[i-1];
+        if (starts[i] - starts[i-1] > longest)
+          longest = starts[i] - starts[i-1];
+      end
+      cycles_per_line = real'(starts[starts.size() - 1 - skip] - starts[skip]) / intervals;
+      $display("write-backs start %0d to %0d emu_clk cycles apart over %0d intervals", shortest, longest, intervals);
+      $display("FIGURE writeback_cycles_per_line %0.2f", cycles_per_line);
+      if (cycles_per_line > 4.05)
+        error($sformatf("flush writes back a line every %0.2f emu_clk cycles over %0d intervals, expected 4.00, at most 4.05",
+                        cycles_per_line, intervals));
+    end
+
+    set_step("written-back lines");
+    foreach (emu.writeback_log[i]) begin
+      if (written_back.exists(emu.writeback_log[i]))
+        written_back[emu.writeback_log[i]]++;
+      else
+        written_back[emu.writeback_log[i]] = 1;
+    end
+    if (emu.writeback_log.size() != 512)
+      error($sformatf("%0d write-backs for 512 dirty lines", emu.writeback_log.size()));
+    for (int s = 0; s < 128; s++)
+      for (int k = 0; k < 4; k++) begin
+        if (!written_back.exists(lines[s][k])) begin
+          error($sformatf("set %0d: dirty line %h was not written back", s, lines[s][k]));
+          continue;
+        end
+        if (written_back[lines[s][k]] != 1)
+          error($sformatf("set %0d: line %h written back %0d times", s, lines[s][k], written_back[lines[s][k]]));
+        if (memory_line(lines[s][k]) != values[s][k])
+          error($sformatf("set %0d: write-back of %h does not carry the written line", s, lines[s][k]));
+        written_back.delete(lines[s][k]);
+      end
+    foreach (written_back[line])
+      error($sformatf("line %h written back, but never written", line));
+  endtask
