@@ -41,7 +41,7 @@ proofs:
 early: $(FLOW_OUT)/4_scan.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_scan.odb --out build/signoff/early
 
-ci: function coverage proofs place check-floorplan early
+ci: function coverage proofs check-reset-rule place check-floorplan early
 
 # every result from the committed files, the own checks on the routed layout and the whole sign-off run, whose
 # figures go to runs/signoff.csv.
@@ -49,7 +49,7 @@ ci: function coverage proofs place check-floorplan early
 signoff: gds
 	@mkdir -p build/signoff
 	status=0; \
-	for check in check-scan check-clocks check-reset check-views; do \
+	for check in check-reset-rule check-scan check-clocks check-reset check-views; do \
 	  $(MAKE) --no-print-directory $$check 2>&1 | tee build/signoff/$$check.log; \
 	  test $${PIPESTATUS[0]} -eq 0 || status=1; \
 	done; \

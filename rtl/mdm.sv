@@ -62,11 +62,16 @@ module mdm #(
   logic core_rx_reset_n;
   logic core_tx_reset_n;
   logic core_emu_reset_n;
+  logic core_emu_releasing;
+  logic core_emu_late_n;
   logic rx_reset_n;
   logic tx_reset_n;
   logic emu_reset_n;
   logic emu_fifo_reset_n;
   logic emu_core_reset_n;
+  logic emu_core_late_n;
+  logic core_rx_late_n;
+  logic core_tx_late_n;
   logic apb_reset_n;
   logic apb_core_reset_n;
 
@@ -203,11 +208,16 @@ module mdm #(
     .core_rx_reset_n(core_rx_reset_n),
     .core_tx_reset_n(core_tx_reset_n),
     .core_emu_reset_n(core_emu_reset_n),
+    .core_emu_releasing(core_emu_releasing),
+    .core_emu_late_n(core_emu_late_n),
     .rx_reset_n(rx_reset_n),
     .tx_reset_n(tx_reset_n),
     .emu_reset_n(emu_reset_n),
     .emu_fifo_reset_n(emu_fifo_reset_n),
     .emu_core_reset_n(emu_core_reset_n),
+    .emu_core_late_n(emu_core_late_n),
+    .core_rx_late_n(core_rx_late_n),
+    .core_tx_late_n(core_tx_late_n),
     .apb_reset_n(apb_reset_n),
     .apb_core_reset_n(apb_core_reset_n)
   );
@@ -261,8 +271,8 @@ module mdm #(
   mdm_link u_link (
     .core_clock(core_clock),
     .core_reset_n(core_reset_n),
-    .core_rx_reset_n(core_rx_reset_n),
-    .core_tx_reset_n(core_tx_reset_n),
+    .core_rx_late_n(core_rx_late_n),
+    .core_tx_late_n(core_tx_late_n),
     .sweep_done(sweep_done),
     .host_init(host_init),
     .crc_error(crc_error),
@@ -431,9 +441,12 @@ module mdm #(
     .emu_clock(emu_clock),
     .core_reset_n(core_reset_n),
     .core_emu_reset_n(core_emu_reset_n),
+    .core_emu_releasing(core_emu_releasing),
+    .core_emu_late_n(core_emu_late_n),
     .emu_reset_n(emu_reset_n),
     .emu_fifo_reset_n(emu_fifo_reset_n),
     .emu_core_reset_n(emu_core_reset_n),
+    .emu_core_late_n(emu_core_late_n),
     .cmd_valid(cmd_valid),
     .cmd_ready(cmd_ready),
     .cmd_write(cmd_write),
@@ -483,6 +496,7 @@ module mdm #(
     .scan_en(scan_en),
     .core_clock(core_clock),
     .core_tx_reset_n(core_tx_reset_n),
+    .core_tx_late_n(core_tx_late_n),
     .tx_flit_valid(tx_flit_valid),
     .tx_flit(tx_flit),
     .tx_flit_ready(tx_flit_ready),

@@ -7,10 +7,12 @@ module mdm_async_fifo #(
   input  logic             wr_rst_n,
   input  logic             wr_valid,
   output logic             wr_ready,
+  output logic             wr_space,
   input  logic [WIDTH-1:0] wr_data,
   input  logic             rd_clk,
   input  logic             rd_rst_n,
   output logic             rd_valid,
+  output logic             rd_waiting,
   input  logic             rd_ready,
   output logic [WIDTH-1:0] rd_data
 );
@@ -34,7 +36,9 @@ module mdm_async_fifo #(
   logic                pop;
 
   // write side
-  assign wr_ready = wr_rst_n && ((wr_gray ^ rd_gray_synced) != FULL_MASK);
+  // wr_space and rd_waiting leave the reset out, for a user that must not decide on it
+  assign wr_space = (wr_gray ^ rd_gray_synced) != FULL_MASK;
+  assign wr_ready = wr_rst_n && wr_space;
   assign push = wr_valid && wr_ready;
   assign wr_binary_next = wr_binary + 1'b1;
 
@@ -78,7 +82,8 @@ module mdm_async_fifo #(
   );
 
   // read side
-  assign rd_valid = rd_rst_n && (rd_gray != wr_gray_synced);
+  assign rd_waiting = rd_gray != wr_gray_synced;
+  assign rd_valid = rd_rst_n && rd_waiting;
   assign rd_data = storage[rd_binary[DEPTH_LOG2-1:0]];
   assign pop = rd_valid && rd_ready;
   assign rd_binary_next = rd_binary + 1'b1;

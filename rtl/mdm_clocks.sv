@@ -20,11 +20,16 @@ module mdm_clocks (
   output logic core_rx_reset_n,
   output logic core_tx_reset_n,
   output logic core_emu_reset_n,
+  output logic core_emu_releasing,
+  output logic core_emu_late_n,
   output logic rx_reset_n,
   output logic tx_reset_n,
   output logic emu_reset_n,
   output logic emu_fifo_reset_n,
   output logic emu_core_reset_n,
+  output logic emu_core_late_n,
+  output logic core_rx_late_n,
+  output logic core_tx_late_n,
   output logic apb_reset_n,
   output logic apb_core_reset_n
 );
@@ -79,61 +84,75 @@ module mdm_clocks (
     .clk(core_clock),
     .async_rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_reset_n)
+    .rst_n(core_reset_n),
+    .releasing()
   );
 
   mdm_reset_sync u_core_rx_reset_sync (
     .clk(core_clock),
     .async_rst_n(core_rx_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_rx_reset_n)
+    .rst_n(core_rx_reset_n),
+    .releasing()
   );
 
   mdm_reset_sync u_core_tx_reset_sync (
     .clk(core_clock),
     .async_rst_n(core_tx_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_tx_reset_n)
+    .rst_n(core_tx_reset_n),
+    .releasing()
   );
 
   mdm_reset_sync u_core_emu_reset_sync (
     .clk(core_clock),
     .async_rst_n(core_emu_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_emu_reset_n)
+    .rst_n(core_emu_reset_n),
+    .releasing(core_emu_releasing)
   );
 
   mdm_reset_sync u_rx_reset_sync (
     .clk(rx_clock),
     .async_rst_n(core_rx_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(rx_reset_n)
+    .rst_n(rx_reset_n),
+    .releasing()
   );
 
   mdm_reset_sync u_tx_reset_sync (
     .clk(tx_clock),
     .async_rst_n(core_tx_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(tx_reset_n)
+    .rst_n(tx_reset_n),
+    .releasing()
   );
 
   mdm_reset_sync u_emu_reset_sync (
     .clk(emu_clock),
     .async_rst_n(emu_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(emu_reset_n)
+    .rst_n(emu_reset_n),
+    .releasing()
   );
 
   mdm_reset_sync u_emu_core_reset_sync (
     .clk(emu_clock),
     .async_rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(emu_core_reset_n)
+    .rst_n(emu_core_reset_n),
+    .releasing()
   );
 
-  // emu_rsp_ready follows the emulator FIFOs, so a core reset reaches them through a synchronizer
-  // and only on emu_clk edges. a clear straight from core_rst_n would change the ready between edges.
+  // resets read as data
+  // each of these also passes a synchronizer in its domain, so that it changes only on a clock edge
+  // where registers that it does not clear decide on it. emu_rsp_ready follows the emulator FIFOs,
+  // so the core reset reaches them this way too, and a clear straight from core_rst_n would change
+  // the ready between edges.
   logic emu_core_synced_n;
+  logic core_rx_synced_n;
+  logic core_tx_synced_n;
+  logic core_emu_synced_n;
 
   mdm_sync u_emu_fifo_core_sync (
     .clk(emu_clock),
@@ -141,20 +160,44 @@ module mdm_clocks (
     .q(emu_core_synced_n)
   );
 
-  assign emu_fifo_reset_n = emu_reset_n && (scan_mode ? core_rst_n : emu_core_synced_n);
+  mdm_sync u_core_rx_late_sync (
+    .clk(core_clock),
+    .d(core_rx_reset_n),
+    .q(core_rx_synced_n)
+  );
+
+  mdm_sync u_core_tx_late_sync (
+    .clk(core_clock),
+    .d(core_tx_reset_n),
+    .q(core_tx_synced_n)
+  );
+
+  mdm_sync u_core_emu_late_sync (
+    .clk(core_clock),
+    .d(core_emu_reset_n),
+    .q(core_emu_synced_n)
+  );
+
+  assign emu_core_late_n = scan_mode ? core_rst_n : emu_core_synced_n;
+  assign core_rx_late_n = scan_mode ? core_rx_rst_n : core_rx_synced_n;
+  assign core_tx_late_n = scan_mode ? core_tx_rst_n : core_tx_synced_n;
+  assign core_emu_late_n = scan_mode ? core_emu_rst_n : core_emu_synced_n;
+  assign emu_fifo_reset_n = emu_reset_n && emu_core_late_n;
 
   mdm_reset_sync u_apb_reset_sync (
     .clk(apb_clock),
     .async_rst_n(apb_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(apb_reset_n)
+    .rst_n(apb_reset_n),
+    .releasing()
   );
 
   mdm_reset_sync u_apb_core_reset_sync (
     .clk(apb_clock),
     .async_rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(apb_core_reset_n)
+    .rst_n(apb_core_reset_n),
+    .releasing()
   );
 
 endmodule

@@ -4,9 +4,12 @@ module mdm_emu_if (
   input  logic         emu_clock,
   input  logic         core_reset_n,
   input  logic         core_emu_reset_n,
+  input  logic         core_emu_releasing,
+  input  logic         core_emu_late_n,
   input  logic         emu_reset_n,
   input  logic         emu_fifo_reset_n,
   input  logic         emu_core_reset_n,
+  input  logic         emu_core_late_n,
   input  logic         cmd_valid,
   output logic         cmd_ready,
   input  logic         cmd_write,
@@ -33,17 +36,24 @@ module mdm_emu_if (
   localparam int REQUEST_WIDTH = 1 + 2 + 34 + 128;
 
   logic                     request_valid;
+  logic                     request_space;
+  logic                     request_ready_unused;
   logic                     request_ready;
   logic [REQUEST_WIDTH-1:0] request_word;
   logic                     response_write_valid;
   logic                     response_write_ready;
   logic [127:0]             response_write_data;
   logic                     response_read_valid;
+  logic                     response_read_waiting;
   logic                     response_read_ready;
   logic [127:0]             response_read_data;
   logic                     writeback_toggle;
 
   // command beats, core to emulator
+  // the miss unit takes the reset through a synchronizer, since the emulator reset does not clear it.
+  // the FIFO takes only beats that the miss unit sees taken.
+  assign cmd_ready = core_emu_late_n && request_space;
+
   mdm_async_fifo #(
     .WIDTH(REQUEST_WIDTH),
     .DEPTH_LOG2(3)
@@ -51,12 +61,14 @@ module mdm_emu_if (
     .scan_en(scan_en),
     .wr_clk(core_clock),
     .wr_rst_n(core_emu_reset_n),
-    .wr_valid(cmd_valid),
-    .wr_ready(cmd_ready),
+    .wr_valid(cmd_valid && cmd_ready),
+    .wr_ready(request_ready_unused),
+    .wr_space(request_space),
     .wr_data({cmd_write, cmd_beat, cmd_line, cmd_data}),
     .rd_clk(emu_clock),
     .rd_rst_n(emu_fifo_reset_n),
     .rd_valid(request_valid),
+    .rd_waiting(),
     .rd_ready(request_ready),
     .rd_data(request_word)
   );
@@ -66,6 +78,7 @@ module mdm_emu_if (
     .scan_en(scan_en),
     .emu_reset_n(emu_reset_n),
     .emu_core_reset_n(emu_core_reset_n),
+    .emu_core_late_n(emu_core_late_n),
     .request_valid(request_valid),
     .request_ready(request_ready),
     .request_write(request_word[164]),
@@ -96,10 +109,12 @@ module mdm_emu_if (
     .wr_rst_n(emu_fifo_reset_n),
     .wr_valid(response_write_valid),
     .wr_ready(response_write_ready),
+    .wr_space(),
     .wr_data(response_write_data),
     .rd_clk(core_clock),
     .rd_rst_n(core_emu_reset_n),
     .rd_valid(response_read_valid),
+    .rd_waiting(response_read_waiting),
     .rd_ready(response_read_ready),
     .rd_data(response_read_data)
   );
@@ -109,7 +124,9 @@ module mdm_emu_if (
     .scan_en(scan_en),
     .core_reset_n(core_reset_n),
     .core_emu_reset_n(core_emu_reset_n),
+    .core_emu_releasing(core_emu_releasing),
     .response_valid(response_read_valid),
+    .response_waiting(response_read_waiting),
     .response_ready(response_read_ready),
     .response_data(response_read_data),
     .writeback_toggle(writeback_toggle),

@@ -2,8 +2,10 @@ module mdm_emu_if_core (
   input  logic         core_clock,
   input  logic         core_reset_n,
   input  logic         core_emu_reset_n,
+  input  logic         core_emu_releasing,
   input  logic         scan_en,
   input  logic         response_valid,
+  input  logic         response_waiting,
   output logic         response_ready,
   input  logic [127:0] response_data,
   input  logic         writeback_toggle,
@@ -20,8 +22,6 @@ module mdm_emu_if_core (
   logic       pop;
   logic       writeback_seen;
   logic       writeback_last;
-  logic       core_emu_reset_last;
-  logic       core_reset_last;
 
   // line assembly
   assign response_ready = !fill_valid;
@@ -48,9 +48,11 @@ module mdm_emu_if_core (
 
   logic fill_clock;
 
+  // the gate takes the beat whether or not an emulator reset is asserting, and fill_valid alone
+  // decides on the reset, so a line is kept whole or dropped
   mdm_clock_gate u_fill_gate (
     .clk(core_clock),
-    .enable(pop),
+    .enable(response_waiting && response_ready),
     .scan_en(scan_en),
     .gated_clk(fill_clock)
   );
@@ -79,16 +81,12 @@ module mdm_emu_if_core (
   end
 
   // end of an emulator reset
+  // the restart is one register, taken from the synchronizer's last reset cycle, so that a reset
+  // asserting again decides nothing else. after a core reset it is either not given or finds
+  // nothing to rewind.
   always_ff @(posedge core_clock) begin
-    core_emu_reset_last <= core_emu_reset_n;
-    core_reset_last <= core_reset_n;
+    emu_restart <= core_emu_releasing && core_reset_n;
   end
-
-  // the restart is given combinationally in the first cycle after the reset, because the
-  // request FIFO is ready in that cycle and the miss unit must withhold a beat left from before.
-  // core_reset_last stands in for core_reset_n, whose net is too slow for this path. a core reset
-  // clears core_emu_reset_n at the same moment, so the two terms agree.
-  assign emu_restart = core_reset_last && core_emu_reset_n && !core_emu_reset_last;
 
   // counter events
   assign event_writeback = wb_done;

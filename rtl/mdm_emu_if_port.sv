@@ -2,6 +2,7 @@ module mdm_emu_if_port (
   input  logic         emu_clock,
   input  logic         emu_reset_n,
   input  logic         emu_core_reset_n,
+  input  logic         emu_core_late_n,
   input  logic         scan_en,
   input  logic         request_valid,
   output logic         request_ready,
@@ -45,25 +46,32 @@ module mdm_emu_if_port (
   logic offer_accept;
   logic offer_done;
   logic load;
+  logic offer_start;
   logic pop;
+  logic pop_last;
   logic beat_accept;
   logic discard;
 
   // handshakes
+  // a write-back loads as its last beat is taken in. the command registers load without regard to
+  // the core reset, and offer_valid alone decides on emu_core_reset_n, so that a command starts whole
+  // or not at all. the other readers of the core reset take emu_core_late_n, which falls on an edge.
   assign offer_accept = offer_valid && emu_req_ready;
   assign offer_done = offer_accept && (!offer_write || offer_beat == 2'd3);
-  assign load = next_valid && !draining && emu_core_reset_n && (!offer_valid || offer_done);
-  assign request_ready = emu_core_reset_n && !next_valid && (!request_write || slot_free[request_beat]);
+  assign pop_last = pop && request_write && request_beat == 2'd3;
+  assign load = (next_valid || pop_last) && !draining && (!offer_valid || offer_done);
+  assign offer_start = load && emu_core_reset_n;
+  assign request_ready = emu_core_late_n && !next_valid && (!request_write || slot_free[request_beat]);
   assign pop = request_valid && request_ready;
   assign beat_accept = emu_rsp_valid && emu_rsp_ready;
-  assign discard = draining || !emu_core_reset_n;
+  assign discard = draining || !emu_core_late_n;
 
-  // write-back beats share one set of slots, and a slot takes the next command once its beat has left
+  // write-back beats share one set of slots, and a slot takes the next command in the cycle its beat leaves
   assign slots_idle = !offer_valid || !offer_write;
-  assign slot_free[0] = slots_idle || offer_beat != 2'd0;
-  assign slot_free[1] = slots_idle || offer_beat[1];
-  assign slot_free[2] = slots_idle || offer_beat == 2'd3;
-  assign slot_free[3] = slots_idle;
+  assign slot_free[0] = slots_idle || offer_beat != 2'd0 || offer_accept;
+  assign slot_free[1] = slots_idle || offer_beat[1] || (offer_beat == 2'd1 && offer_accept);
+  assign slot_free[2] = slots_idle || offer_beat == 2'd3 || (offer_beat == 2'd2 && offer_accept);
+  assign slot_free[3] = slots_idle || (offer_beat == 2'd3 && offer_accept);
 
   for (genvar B = 0; B < 4; B++) begin : g_slot
     logic         slot_clock;
@@ -88,10 +96,10 @@ module mdm_emu_if_port (
   always_ff @(posedge emu_clock) begin
     if (!emu_reset_n || !emu_core_reset_n) begin
       next_valid <= 1'b0;
-    end else if (pop) begin
-      next_valid <= !request_write || request_beat == 2'd3;
     end else if (load) begin
       next_valid <= 1'b0;
+    end else if (pop) begin
+      next_valid <= !request_write || request_beat == 2'd3;
     end
   end
 
@@ -114,7 +122,7 @@ module mdm_emu_if_port (
   always_ff @(posedge emu_clock) begin
     if (!emu_reset_n) begin
       offer_valid <= 1'b0;
-    end else if (load) begin
+    end else if (offer_start) begin
       offer_valid <= 1'b1;
     end else if (offer_done) begin
       offer_valid <= 1'b0;
@@ -172,7 +180,7 @@ module mdm_emu_if_port (
   always_ff @(posedge emu_clock) begin
     if (!emu_reset_n) begin
       draining <= 1'b0;
-    end else if (!emu_core_reset_n) begin
+    end else if (!emu_core_late_n) begin
       draining <= 1'b1;
     end else if (owed == '0 && !offer_valid) begin
       draining <= 1'b0;
@@ -185,11 +193,26 @@ module mdm_emu_if_port (
   assign response_data = emu_rsp_data;
 
   // write-back completions
-  // commands that were started before a core reset report nothing
+  // emu_req_valid falls as soon as emu_rst_n asserts, before any register can see it, so a last beat
+  // counts only once the emulator reset has stayed off through the next edge. one taken just before
+  // the reset is then sent again. commands that were started before a core reset report nothing.
+  logic writeback_taken;
+  logic writeback_kept;
+
+  always_ff @(posedge emu_clock) begin
+    if (!emu_reset_n) begin
+      writeback_taken <= 1'b0;
+      writeback_kept <= 1'b0;
+    end else begin
+      writeback_taken <= offer_done && offer_write && !draining;
+      writeback_kept <= writeback_taken;
+    end
+  end
+
   always_ff @(posedge emu_clock) begin
     if (!emu_core_reset_n) begin
       writeback_toggle <= 1'b0;
-    end else if (offer_done && offer_write && emu_reset_n && !draining) begin
+    end else if (writeback_kept) begin
       writeback_toggle <= !writeback_toggle;
     end
   end

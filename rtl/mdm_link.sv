@@ -1,8 +1,8 @@
 module mdm_link (
   input  logic       core_clock,
   input  logic       core_reset_n,
-  input  logic       core_rx_reset_n,
-  input  logic       core_tx_reset_n,
+  input  logic       core_rx_late_n,
+  input  logic       core_tx_late_n,
   input  logic       sweep_done,
   input  logic       host_init,
   input  logic       crc_error,
@@ -23,8 +23,9 @@ module mdm_link (
   logic       go_down;
 
   // STATUS bit order: crc, start bit, rx reset, tx reset, software
-  assign cause = {soft_down, !core_tx_reset_n, !core_rx_reset_n, start_error, crc_error};
-  assign leave_sweep = (link_state == SWEEP) && sweep_done && core_rx_reset_n && core_tx_reset_n;
+  // the rx and tx resets come in through synchronizers, since the core reset does not clear these registers
+  assign cause = {soft_down, !core_tx_late_n, !core_rx_late_n, start_error, crc_error};
+  assign leave_sweep = (link_state == SWEEP) && sweep_done && core_rx_late_n && core_tx_late_n;
   assign go_down = ((link_state == INIT) || (link_state == UP)) && (cause != '0);
 
   always_ff @(posedge core_clock) begin

@@ -594,10 +594,9 @@ module mdm_miss #(
   assign wb_go = wb_available && !fetch_first && !wb_hold;
   assign fetch_start = fetch_first && !fill_take && !replay_take;
 
-  // the request FIFO is ready in the first cycle after an emulator reset, when the
-  // restart is given. a beat left from before the reset is held back then, so that
-  // it is sent only once, after the rewind.
-  assign cmd_valid = command_valid && !emu_restart;
+  // the request FIFO shows ready only two cycles after an emulator reset ends, so a beat left from
+  // before the reset is dropped by the rewind before it can be sent
+  assign cmd_valid = command_valid;
 
   always_ff @(posedge core_clock) begin
     if (!core_reset_n) begin

@@ -81,10 +81,12 @@ module mdm_receive (
     .wr_rst_n(rx_reset_n),
     .wr_valid(capture_valid),
     .wr_ready(write_ready_unused),
+    .wr_space(),
     .wr_data (write_word),
     .rd_clk  (core_clock),
     .rd_rst_n(core_rx_reset_n),
     .rd_valid(read_valid),
+    .rd_waiting(),
     .rd_ready(1'b1),
     .rd_data (read_word)
   );

@@ -27,13 +27,7 @@ module mdm_regs_apb (
   localparam logic [3:0] INDEX_SCRATCH = 4'd3;
   localparam logic [3:0] INDEX_LAST = 4'd11;
 
-  typedef enum logic [1:0] {
-    IDLE,
-    WAIT,
-    DONE
-  } state_t;
-
-  state_t      state;
+  logic        busy;
   logic        started;
   logic        pending_write;
   logic        ready;
@@ -64,7 +58,7 @@ module mdm_regs_apb (
 
   // a transfer is taken on apb_psel alone, because its setup phase can fall in the last cycle of
   // the reset synchronizer, and the slave then first sees its access phase
-  assign start = apb_psel && state == IDLE;
+  assign start = apb_psel && !busy && !ready;
 
   always_comb begin
     case (index)
@@ -81,10 +75,12 @@ module mdm_regs_apb (
   end
 
   // transfer control
-  // a core access waits for an earlier handshake that a core reset cut short
+  // a core access waits for an earlier handshake that a core reset cut short. apb_core_reset_n asserts
+  // at any point of the cycle, so it decides only busy and ready, each of which ends the transfer
+  // correctly alone. busy marks the wait for the core, ready the completion.
   always_ff @(posedge apb_clock) begin
     if (!apb_reset_n) begin
-      state <= IDLE;
+      busy <= 1'b0;
       started <= 1'b0;
       pending_write <= 1'b0;
       ready <= 1'b0;
@@ -94,49 +90,42 @@ module mdm_regs_apb (
       request_write <= 1'b0;
       request_index <= 4'd0;
       request_wdata <= 2'd0;
-    end else begin
-      case (state)
-        IDLE: begin
-          if (start) begin
-            pending_write <= apb_pwrite;
-            apb_prdata <= 32'd0;
-            apb_pslverr <= local_error;
-            if (local_error || !core_access || !apb_core_reset_n) begin
-              state <= DONE;
-              ready <= 1'b1;
-              apb_prdata <= apb_pwrite || local_error ? 32'd0 : local_rdata;
-            end else begin
-              state <= WAIT;
-              started <= 1'b0;
-            end
-          end
+    end else if (ready) begin
+      if (apb_psel && apb_penable) begin
+        busy <= 1'b0;
+        ready <= 1'b0;
+        apb_pslverr <= 1'b0;
+      end
+    end else if (busy) begin
+      if (!apb_core_reset_n || (started && handshake_free)) begin
+        ready <= 1'b1;
+      end
+
+      if (!started && handshake_free) begin
+        started <= 1'b1;
+        request_toggle <= !request_toggle;
+        request_write <= apb_pwrite;
+        request_index <= index;
+        request_wdata <= apb_pstrb[0] ? apb_pwdata[1:0] : 2'd0;
+      end
+
+      if (started && handshake_free) begin
+        apb_prdata <= pending_write ? 32'd0 : core_rdata;
+      end
+    end else if (start) begin
+      pending_write <= apb_pwrite;
+      started <= 1'b0;
+      apb_prdata <= apb_pwrite || local_error || core_access ? 32'd0 : local_rdata;
+      apb_pslverr <= local_error;
+
+      if (local_error || !core_access) begin
+        ready <= 1'b1;
+      end else begin
+        busy <= 1'b1;
+        if (!apb_core_reset_n) begin
+          ready <= 1'b1;
         end
-        WAIT: begin
-          if (!apb_core_reset_n) begin
-            state <= DONE;
-            ready <= 1'b1;
-          end else if (!started) begin
-            if (handshake_free) begin
-              started <= 1'b1;
-              request_toggle <= !request_toggle;
-              request_write <= apb_pwrite;
-              request_index <= index;
-              request_wdata <= apb_pstrb[0] ? apb_pwdata[1:0] : 2'd0;
-            end
-          end else if (handshake_free) begin
-            state <= DONE;
-            ready <= 1'b1;
-            apb_prdata <= pending_write ? 32'd0 : core_rdata;
-          end
-        end
-        default: begin
-          if (apb_psel && apb_penable) begin
-            state <= IDLE;
-            ready <= 1'b0;
-            apb_pslverr <= 1'b0;
-          end
-        end
-      endcase
+      end
     end
   end
 

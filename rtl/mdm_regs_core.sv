@@ -23,6 +23,7 @@ module mdm_regs_core (
 
   logic        request_seen;
   logic        clear_counters;
+  logic        request_new;
   logic        action;
   logic [7:0]  events;
   logic [31:0] counter [8];
@@ -38,13 +39,15 @@ module mdm_regs_core (
     .q(request_seen)
   );
 
-  assign action = request_seen != acknowledge_toggle && core_reset_n;
+  assign request_new = request_seen != acknowledge_toggle;
+  assign action = request_new && core_reset_n;
 
   always_ff @(posedge core_clock) begin
     acknowledge_toggle <= request_seen;
   end
 
   // read data
+  // taken on every request, in reset too, so that the core reset decides no load of it
   assign status = {24'd0, down_cause, clean, link_state};
 
   assign counter_index = {!request_index[2], request_index[1:0]};
@@ -60,7 +63,7 @@ module mdm_regs_core (
   end
 
   always_ff @(posedge core_clock) begin
-    if (action && !request_write) begin
+    if (request_new && !request_write) begin
       core_rdata <= selected;
     end
   end

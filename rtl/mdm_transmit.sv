@@ -2,6 +2,7 @@ module mdm_transmit (
   input  logic         scan_en,
   input  logic         core_clock,
   input  logic         core_tx_reset_n,
+  input  logic         core_tx_late_n,
   input  logic         tx_flit_valid,
   input  logic [511:0] tx_flit,
   output logic         tx_flit_ready,
@@ -21,6 +22,8 @@ module mdm_transmit (
 
   // flit FIFO
   logic         read_valid;
+  logic         write_ready_unused;
+  logic         write_space;
   logic         read_ready;
   logic [511:0] read_flit;
 
@@ -31,15 +34,21 @@ module mdm_transmit (
     .scan_en (scan_en),
     .wr_clk  (core_clock),
     .wr_rst_n(core_tx_reset_n),
-    .wr_valid(tx_flit_valid),
-    .wr_ready(tx_flit_ready),
+    .wr_valid(tx_flit_valid && tx_flit_ready),
+    .wr_ready(write_ready_unused),
+    .wr_space(write_space),
     .wr_data (tx_flit),
     .rd_clk  (tx_clock),
     .rd_rst_n(tx_reset_n),
     .rd_valid(read_valid),
+    .rd_waiting(),
     .rd_ready(read_ready),
     .rd_data (read_flit)
   );
+
+  // the packer takes the reset through a synchronizer, since the tx reset does not clear it. the FIFO
+  // takes only flits that the packer sees taken.
+  assign tx_flit_ready = core_tx_late_n && write_space;
 
   // the packer sends a part-filled flit only when the transmitter would go idle. the FIFO shows
   // only fullness to its writer, so flits written and flits taken are counted again here, with

@@ -53,7 +53,7 @@ reason = "every register is a 32-bit word at a word address, so apb_paddr[1:0] i
 scheme = "reset"
 from = ["core_rst_n", "rx_rst_n", "tx_rst_n", "emu_rst_n", "apb_rst_n"]
 modes = ["func"]
-reason = "each raw reset, alone or ANDed with core_rst_n where a domain pair shares it, clears a two-flop reset synchronizer in every domain that uses it and is released through that synchronizer"
+reason = "each raw reset, alone or ANDed with core_rst_n where a domain pair shares it, clears a two-flop reset synchronizer in every domain that uses it and is released through that synchronizer. The synchronizer output asserts at once, so a register that it does not clear reads it only through a second two-flop synchronizer in the same domain, or is the one register that decides on it; make check-reset-rule lists every such register"
 
 [[crossing]]
 scheme = "synchroniser"
