@@ -5,7 +5,7 @@ The plan of the block was reviewed against its requirements by working concrete 
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Each row below is a fault found with its failing case, and the fix now in the specification.
 R13 to R17 are cases found later, whose fixes changed the architecture, R18 to R21 are faults found by
-the protocol models and the testbench, and R22 to R37 are faults found while closing the layout. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
+the protocol models and the testbench, R22 to R37 are faults found while closing the layout, and R38 and R39 are faults found in the RTL after it. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
 *Protocol models*.
 
 .. list-table::
@@ -315,3 +315,26 @@ the protocol models and the testbench, and R22 to R37 are faults found while clo
        and on r27's final database by 3.3 to 6.1 ps at SS, 9.2 ps over all lanes.
        The receive FIFO's gated branches, which the lanes had hidden, now set rx_clk's latest arrival.
      - r27 (t26)
+   * - R38
+     - Each reset synchronizer's output falls as soon as its raw reset asserts, at any point of the cycle. Where
+       registers that it does not clear read it as data, its fall can reach two of them on opposite sides of one
+       edge. ``core_rst_n`` asserting just before the emulator port loads a write-back can load ``offer_valid``
+       while the gate in front of ``offer_line`` has closed, and the four beats then go to the last command's
+       line. An ``emu_rst_n`` edge can count a last beat that the port no longer showed, and the dirty line is lost.
+       The APB slave, the link's down cause and its init flit, the register read data, the fill line and the TX
+       flit ready had the same fault.
+     - high
+     - Such a register reads the reset only through a second two-flop synchronizer in its domain, or is the one
+       register that decides on it while the registers beside it load either way. A last beat counts only once
+       ``emu_rst_n`` has stayed off through the next edge. ``make check-reset-rule`` finds every register that
+       reads a synchronized reset that does not clear it, and each allowed one has a written reason.
+     - ``make check-reset-rule``
+   * - R39
+     - With all 512 lines dirty and ``CTRL.LINK_DOWN`` written, write-backs leave one every six ``emu_clk``
+       cycles, not four. The next write-back's beats share the four slots with the one on the port, slot 3 freed
+       only after the last beat was accepted, and the command loaded one cycle after its last beat arrived.
+     - medium
+     - A slot takes the next beat in the cycle its own beat is accepted, and a write-back loads in the cycle its
+       last beat is taken from the request FIFO. All four beats are still held in ``emu_clk`` registers before
+       ``emu_req_valid`` rises.
+     - ``test=drain``

@@ -419,8 +419,9 @@ reset.
 An emulator reset makes the emulator drop every fetch that it has not fully answered, while every write-back
 whose four beats it accepted is still performed. After an emulator reset alone the block sends again, in the
 original order, every fetch whose line it had not yet taken in, so a fetch answered just before the reset can be
-sent again, and every write-back whose four beats had not been accepted. A partly received fetch line is
-discarded.
+sent again, and every write-back whose four beats had not been accepted. A write-back whose last beat was
+accepted at the last ``emu_clk`` edge before ``emu_rst_n`` asserted can be sent again too. A partly received fetch
+line is discarded.
 
 After a core reset alone, the block still accepts and discards every fetch beat owed for commands sent before
 the reset, and sends no new command until all of them have arrived.

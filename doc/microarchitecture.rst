@@ -122,6 +122,14 @@ Resets
 that spans two domains is the AND of both raw resets, synchronized into the domain that uses it, so a FIFO is
 held empty while either side is in reset.
 
+A synchronized reset asserts as soon as its raw reset does, at any point of the cycle, and clears its registers
+at the next edge. A register that it does not clear reads it only through a second two-flop synchronizer in the
+same domain (the ``_late_n`` signals below), so that it changes on a clock edge. The exceptions are four
+registers that each decide alone: the emulator port's ``offer_valid``, ``fill_valid`` and ``emu_restart`` on the
+core side of the emulator interface, and the APB slave's ``ready``. The command, line and read data registers
+beside them load whether or not the reset was seen. ``make check-reset-rule`` finds every register that reads a
+synchronized reset without being cleared by it, and fails on any that its allow list does not give a reason for.
+
 .. list-table::
    :header-rows: 1
 
@@ -160,8 +168,20 @@ held empty while either side is in reset.
    * - ``emu_fifo_reset_n``
      - emu
      - ``core_rst_n``, ``emu_rst_n``
-     - emulator FIFOs' emulator side; the core reset reaches it through a synchronizer, so that
+     - emulator FIFOs' emulator side; the core reset reaches it through ``emu_core_late_n``, so that
        ``emu_rsp_ready`` changes only on ``emu_clk`` edges
+   * - ``core_rx_late_n``, ``core_tx_late_n``
+     - core
+     - as ``core_rx_reset_n``, ``core_tx_reset_n``
+     - link cause and sweep end; ``core_tx_late_n`` also gives the TX flit ready
+   * - ``core_emu_late_n``
+     - core
+     - as ``core_emu_reset_n``
+     - request FIFO ready to the miss unit
+   * - ``emu_core_late_n``
+     - emu
+     - ``core_rst_n``
+     - emulator port's command pop, drain and response discard
    * - ``emu_core_reset_n``
      - emu
      - ``core_rst_n``
@@ -349,7 +369,8 @@ Lookup and miss to the emulator interface
      - the line was taken
    * - ``wb_done``
      - emu to miss
-     - pulse, the oldest outstanding write-back's four beats were accepted by the emulator
+     - pulse, the oldest outstanding write-back's four beats were accepted by the emulator, and
+       ``emu_rst_n`` did not assert before the next ``emu_clk`` edge
    * - ``emu_restart``
      - emu to miss
      - pulse, an emulator reset has ended; every command not completed is sent again in order

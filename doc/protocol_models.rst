@@ -249,8 +249,8 @@ These points are not stated by the interface or microarchitecture and were fixed
 - A miss writes its way invalid with the new tag in C3 and leaves LRU alone. The fill makes the way most
   recently used.
 - The model allows a write-back that the emulator accepted but whose ``wb_done`` was lost in an emulator reset
-  to be sent again, although the block sends again only write-backs that were not accepted. This is harmless,
-  because every later command to the line is sent again behind it.
+  to be sent again. The block does so only for one whose last beat was accepted at the last ``emu_clk`` edge
+  before the reset. This is harmless, because every later command to the line is sent again behind it.
 - A host init flit in the up state is a protocol error.
 - The recovery core reset keeps the emulator's data. A core reset in mid-traffic loses the cache, and the
   data of every line is then unknown to the host until it writes the line again.

@@ -592,7 +592,9 @@ Each raw reset is synchronized by an ``mdm_reset_sync`` in each domain it reache
 its own clock after the raw reset rises. A reset that spans two domains is the AND of both raw resets, which holds
 a FIFO between two domains empty while either side is in reset. ``apb_pready``, ``emu_req_valid`` and
 ``emu_rsp_ready`` are gated by the asynchronously asserted reset of their domain. No port therefore accepts a
-transfer while the logic behind it is in reset.
+transfer while the logic behind it is in reset. A register that a synchronized reset does not clear reads it only through a second
+two-flop synchronizer in its domain, or is the one register that decides on it, as *Microarchitecture*, Resets
+lists.
 
 Each reset alone
 ~~~~~~~~~~~~~~~~
