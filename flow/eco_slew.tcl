@@ -99,13 +99,19 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
     $net setDoNotTouch 1
     lappend held $net
   }
-  # hold delay cells keep their master, since the resizer would swap them for buffers and give up their delay
+  # hold delay cells keep their master, since the resizer would swap them for buffers and give up their delay.
+  # one that loads a net to repair is left free, since the resizer cannot buffer in front of a held load (r28:
+  # RSZ-3006 on an emulator port hold cell)
   set kept {}
   foreach inst [$block getInsts] {
-    if {[string match HB* [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
-      $inst setDoNotTouch 1
-      lappend kept $inst
+    if {![string match HB* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
+    set input [$inst findITerm A]
+    if {$input ne "NULL" && [$input getNet] ne "NULL" && [dict exists $nets [$input getNet]]} {
+      puts "eco slew: hold cell [$inst getName] left free on a net to repair"
+      continue
     }
+    $inst setDoNotTouch 1
+    lappend kept $inst
   }
   set cells_before [llength [$block getInsts]]
   set masters_before {}
