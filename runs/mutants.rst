@@ -34,3 +34,11 @@ here as weaknesses of the bench.
 
 On the RTL with the new TX output cell (run r12), the draw shifted by one number and the same two mutants survived,
 as 10 (the same synchronizer stage) and 24. Coverage and every other mutant passed.
+
+On the RTL of commit 8c8fc33 (the reset read as data mended, write-backs every four ``emu_clk`` cycles, twelve bench
+runs with ``test=drain``), 28 of 30 mutants over all modules and 20 of 20 in control logic were caught. The two
+survivors are 10, the same synchronizer stage, and 25, the OTT read clock. Read from the RTL (no test was
+written for it): with the first stage stuck at 1,
+``emu_restart`` is now also high in every cycle of an emulator reset, since it is taken from that synchronizer.
+It rewinds the miss unit's send registers in each of those cycles, while the request FIFO takes no beat, and the
+last rewind is the one that the restart makes without the mutant, so no port shows it either.

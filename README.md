@@ -81,7 +81,7 @@ Verilog, KLayout, and Rumur (Debian package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench and its mutants through `signoff run --only lock,design,bench,mutants`, line and branch coverage, the proofs, the flow through placement, the floorplan and scan rule check, and `signoff run --early` on the stitched database |
+| `make ci` | the test command: the bench and its mutants through `signoff run --only lock,design,bench,mutants`, line and branch coverage, the proofs, the reset rule check, the flow through placement, the floorplan and scan rule check, and `signoff run --early` on the stitched database |
 | `make proofs` | the SBY proof that the tx reset release reaches no lane before the second rising edge, on which the lane multicycles rest |
 | `make bench` | the testbench on the RTL through sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
@@ -94,6 +94,7 @@ Verilog, KLayout, and Rumur (Debian package `rumur`) for the protocol models.
 | `make signoff` | every result from the committed files, the own checks on the routed layout, the views and their checks, and the whole `signoff run`; output in `build/signoff/`, figures in `runs/signoff.csv` |
 | `make check-clocks` | lane spread and skew, insertion, core skew, SLVT share and utilization on the routed database, at every corner in both modes |
 | `make check-reset` | four-state reset simulation of the RTL in Icarus |
+| `make check-reset-rule` | finds every register that reads a synchronized reset as data without being cleared by it, and fails on any that `scripts/reset_rule_allow.txt` gives no reason for |
 | `make model` | the two Murphi protocol models (not in CI) |
 
 `build/` may be a link to a folder outside the checkout. Every result is rebuilt from the committed files.
