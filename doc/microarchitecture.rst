@@ -124,10 +124,11 @@ held empty while either side is in reset.
 
 A synchronized reset asserts as soon as its raw reset does, at any point of the cycle, and clears its registers
 at the next edge. A register that it does not clear reads it only through a second two-flop synchronizer in the
-same domain (the ``_late_n`` signals below), so that it changes on a clock edge. The exceptions are four
-registers that each decide alone: the emulator port's ``offer_valid``, ``fill_valid`` and ``emu_restart`` on the
-core side of the emulator interface, and the APB slave's ``ready``. The command, line and read data registers
-beside them load whether or not the reset was seen. ``make check-reset-rule`` finds every register that reads a
+same domain (the ``_late_n`` signals below), so that it changes on a clock edge. The exceptions are three
+registers that each decide alone: the emulator port's ``offer_valid``, ``fill_valid`` on the core side of the
+emulator interface, and the APB slave's ``ready``. The command, line and read data registers beside them load
+whether or not the reset was seen. ``emu_restart`` is a register of its own, taken in the second cycle after
+``core_emu_reset_n`` rises. ``make check-reset-rule`` finds every register that reads a
 synchronized reset without being cleared by it, and fails on any that its allow list does not give a reason for.
 
 .. list-table::

@@ -62,7 +62,6 @@ module mdm #(
   logic core_rx_reset_n;
   logic core_tx_reset_n;
   logic core_emu_reset_n;
-  logic core_emu_releasing;
   logic core_emu_late_n;
   logic rx_reset_n;
   logic tx_reset_n;
@@ -208,7 +207,6 @@ module mdm #(
     .core_rx_reset_n(core_rx_reset_n),
     .core_tx_reset_n(core_tx_reset_n),
     .core_emu_reset_n(core_emu_reset_n),
-    .core_emu_releasing(core_emu_releasing),
     .core_emu_late_n(core_emu_late_n),
     .rx_reset_n(rx_reset_n),
     .tx_reset_n(tx_reset_n),
@@ -441,7 +439,6 @@ module mdm #(
     .emu_clock(emu_clock),
     .core_reset_n(core_reset_n),
     .core_emu_reset_n(core_emu_reset_n),
-    .core_emu_releasing(core_emu_releasing),
     .core_emu_late_n(core_emu_late_n),
     .emu_reset_n(emu_reset_n),
     .emu_fifo_reset_n(emu_fifo_reset_n),

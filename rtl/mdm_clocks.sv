@@ -20,7 +20,6 @@ module mdm_clocks (
   output logic core_rx_reset_n,
   output logic core_tx_reset_n,
   output logic core_emu_reset_n,
-  output logic core_emu_releasing,
   output logic core_emu_late_n,
   output logic rx_reset_n,
   output logic tx_reset_n,
@@ -84,64 +83,56 @@ module mdm_clocks (
     .clk(core_clock),
     .async_rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_reset_n),
-    .releasing()
+    .rst_n(core_reset_n)
   );
 
   mdm_reset_sync u_core_rx_reset_sync (
     .clk(core_clock),
     .async_rst_n(core_rx_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_rx_reset_n),
-    .releasing()
+    .rst_n(core_rx_reset_n)
   );
 
   mdm_reset_sync u_core_tx_reset_sync (
     .clk(core_clock),
     .async_rst_n(core_tx_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_tx_reset_n),
-    .releasing()
+    .rst_n(core_tx_reset_n)
   );
 
   mdm_reset_sync u_core_emu_reset_sync (
     .clk(core_clock),
     .async_rst_n(core_emu_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(core_emu_reset_n),
-    .releasing(core_emu_releasing)
+    .rst_n(core_emu_reset_n)
   );
 
   mdm_reset_sync u_rx_reset_sync (
     .clk(rx_clock),
     .async_rst_n(core_rx_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(rx_reset_n),
-    .releasing()
+    .rst_n(rx_reset_n)
   );
 
   mdm_reset_sync u_tx_reset_sync (
     .clk(tx_clock),
     .async_rst_n(core_tx_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(tx_reset_n),
-    .releasing()
+    .rst_n(tx_reset_n)
   );
 
   mdm_reset_sync u_emu_reset_sync (
     .clk(emu_clock),
     .async_rst_n(emu_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(emu_reset_n),
-    .releasing()
+    .rst_n(emu_reset_n)
   );
 
   mdm_reset_sync u_emu_core_reset_sync (
     .clk(emu_clock),
     .async_rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(emu_core_reset_n),
-    .releasing()
+    .rst_n(emu_core_reset_n)
   );
 
   // resets read as data
@@ -188,16 +179,14 @@ module mdm_clocks (
     .clk(apb_clock),
     .async_rst_n(apb_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(apb_reset_n),
-    .releasing()
+    .rst_n(apb_reset_n)
   );
 
   mdm_reset_sync u_apb_core_reset_sync (
     .clk(apb_clock),
     .async_rst_n(core_rst_n),
     .scan_mode(scan_mode),
-    .rst_n(apb_core_reset_n),
-    .releasing()
+    .rst_n(apb_core_reset_n)
   );
 
 endmodule

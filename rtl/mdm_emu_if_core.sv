@@ -2,7 +2,6 @@ module mdm_emu_if_core (
   input  logic         core_clock,
   input  logic         core_reset_n,
   input  logic         core_emu_reset_n,
-  input  logic         core_emu_releasing,
   input  logic         scan_en,
   input  logic         response_valid,
   input  logic         response_waiting,
@@ -81,11 +80,14 @@ module mdm_emu_if_core (
   end
 
   // end of an emulator reset
-  // the restart is one register, taken from the synchronizer's last reset cycle, so that a reset
-  // asserting again decides nothing else. after a core reset it is either not given or finds
-  // nothing to rewind.
+  // the restart is one register, so that a reset asserting again decides nothing else. it comes in
+  // the second cycle after the reset, before the request FIFO shows ready. after a core reset it is
+  // either not given or finds nothing to rewind.
+  logic core_emu_reset_last;
+
   always_ff @(posedge core_clock) begin
-    emu_restart <= core_emu_releasing && core_reset_n;
+    core_emu_reset_last <= core_emu_reset_n;
+    emu_restart <= core_emu_reset_n && !core_emu_reset_last && core_reset_n;
   end
 
   // counter events

@@ -2,8 +2,7 @@ module mdm_reset_sync (
   input  logic clk,
   input  logic async_rst_n,
   input  logic scan_mode,
-  output logic rst_n,
-  output logic releasing
+  output logic rst_n
 );
 
   logic capture;
@@ -21,8 +20,5 @@ module mdm_reset_sync (
 
   // in scan mode the pin drives the reset directly, so test can control it
   assign rst_n = scan_mode ? async_rst_n : release_n;
-
-  // high in the cycle before rst_n rises
-  assign releasing = capture && !release_n && !scan_mode;
 
 endmodule

@@ -58,7 +58,7 @@ reason = "each raw reset, alone or ANDed with core_rst_n where a domain pair sha
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_receive.u_fifo.wr_gray", "u_receive.u_fifo.wr_binary[3]", "u_receive.u_fifo.rd_gray", "u_receive.u_fifo.rd_binary[3]",
-        "u_transmit.u_fifo.wr_gray", "u_transmit.u_fifo.wr_binary[2]", "u_transmit.u_fifo.rd_gray",
+        "u_transmit.u_fifo.wr_gray", "u_transmit.u_fifo.wr_binary[2]", "u_transmit.u_fifo.rd_gray", "u_transmit.u_fifo.rd_binary[2]",
         "u_emu.u_request_fifo.wr_gray", "u_emu.u_request_fifo.wr_binary[3]", "u_emu.u_request_fifo.rd_gray", "u_emu.u_request_fifo.rd_binary[3]",
         "u_emu.u_response_fifo.wr_gray", "u_emu.u_response_fifo.wr_binary[3]", "u_emu.u_response_fifo.rd_gray", "u_emu.u_response_fifo.rd_binary[3]",
         "u_transmit.taken_gray", "u_transmit.taken[2]"]
