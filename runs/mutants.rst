@@ -41,4 +41,6 @@ survivors are 10, the same synchronizer stage, and 25, the OTT read clock. Read 
 written for it): with the first stage stuck at 1,
 ``emu_restart`` is now also high in every cycle of an emulator reset, since it is taken from that synchronizer.
 It rewinds the miss unit's send registers in each of those cycles, while the request FIFO takes no beat, and the
-last rewind is the one that the restart makes without the mutant, so no port shows it either.
+last rewind is the one that the restart makes without the mutant, so no port shows it either. Commit 826054c takes
+``emu_restart`` from the synchronizer's output, so on its RTL the mutant no longer reaches the restart; mutants were
+not run again on that commit outside CI.

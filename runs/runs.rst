@@ -294,6 +294,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router and sign-off routing check)
      - 56,990
+   * - r28
+     - 8c8fc33
+     - make signoff from an empty build folder at 65715cd, the slew pass again by hand at 0c016b7, routed, sign-off
+     - 94,074 final
+     - +15.7 (flow report, SS)
+     - 0
+     - +5.2 (fast, core_clk)
+     - 0
+     - 0 (router and sign-off routing check)
+     - 56,990
 
 Records
 -------
@@ -325,4 +335,5 @@ Records
 - `r25: make signoff from an empty build folder for release 1.0 <r25_release.rst>`_
 - `r26: clock trunks on M6 and M7 and a slew pass after the ECO route <r26_release.rst>`_
 - `r27: rx capture flops at their pins, macro pin keep-out, lane taps kept whole, hold pass in a full run <r27_release.rst>`_
+- `r28: make signoff on the RTL with the reset read as data mended and write-backs every four cycles <r28_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_
