@@ -44,3 +44,29 @@ It rewinds the miss unit's send registers in each of those cycles, while the req
 last rewind is the one that the restart makes without the mutant, so no port shows it either. Commit 826054c takes
 ``emu_restart`` from the synchronizer's output, so on its RTL the mutant no longer reaches the restart; mutants were
 not run again on that commit outside CI.
+
+On the RTL of commit 826054c (checked out at 884d97a, twelve bench runs), 28 of 30 mutants over all modules and 20 of
+20 in control logic were caught in 443 s, with 10 and 25 the survivors again. No test was added for either, because
+neither shows at the ports and the bench cannot see inside the design.
+
+Mutant 10 releases ``core_emu_reset_n`` at the first ``core_clk`` edge after the raw reset rises instead of the
+second. Its readers are the core sides of the emulator FIFOs, the line assembly, ``emu_restart`` and, through the
+second synchronizer, the request FIFO's ready. What they do one cycle early reaches the emulator port only through the
+``emu_clk`` side, which leaves reset at the second ``emu_clk`` edge after the same release, at least 6 ns later.
+After a core reset no command is made before the 128-cycle tag sweep ends, and the early release drops the
+``emu_restart`` pulse, which would find nothing to rewind. A testbench assertion that every ``mdm_reset_sync`` output
+stays low until the second rising edge of its clock after its raw reset rises, with ``scan_mode`` low, was bound to
+all ten instances. It passed all twelve runs on the RTL, and failed each of them with the first stage of
+``u_core_emu_reset_sync`` stuck at 1 in a copy of the RTL. It was not committed. The sign-off command does not let the
+bench reach inside the design (no hierarchical name under ``dut``, no ``bind``), and its mutants check simulates the
+design flattened with its nets renamed, so the assertion would find no synchronizer there and could not catch the
+mutant.
+
+Mutant 25 moves the OTT read to the falling edge before the rising edge that should make it. The read enable and
+address come from registers and hold through the cycle, and the table is written only on rising edges, so both edges
+read the same word. A write to that entry at the read's own edge is seen by neither. The word only appears half a
+cycle sooner. A
+read is made only while no staged entry waits (``issue`` needs ``staging_valid`` low), and the read data is taken only
+when a staged entry loads, so no register samples the outputs in the cycle in which they change early. Every
+register holds the same value at every rising edge with and without the mutant, so no stimulus or check at the ports
+can tell them apart. This covers tag reuse right after a completion and a write and read of one entry back to back.
