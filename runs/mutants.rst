@@ -42,8 +42,7 @@ written for it): with the first stage stuck at 1,
 ``emu_restart`` is now also high in every cycle of an emulator reset, since it is taken from that synchronizer.
 It rewinds the miss unit's send registers in each of those cycles, while the request FIFO takes no beat, and the
 last rewind is the one that the restart makes without the mutant, so no port shows it either. Commit 826054c takes
-``emu_restart`` from the synchronizer's output, so on its RTL the mutant no longer reaches the restart; mutants were
-not run again on that commit outside CI.
+``emu_restart`` from the synchronizer's output, so on its RTL the mutant no longer reaches the restart.
 
 On the RTL of commit 826054c (checked out at 884d97a, twelve bench runs), 28 of 30 mutants over all modules and 20 of
 20 in control logic were caught in 443 s, with 10 and 25 the survivors again. No test was added for either, because
@@ -65,8 +64,7 @@ mutant.
 Mutant 25 moves the OTT read to the falling edge before the rising edge that should make it. The read enable and
 address come from registers and hold through the cycle, and the table is written only on rising edges, so both edges
 read the same word. A write to that entry at the read's own edge is seen by neither. The word only appears half a
-cycle sooner. A
-read is made only while no staged entry waits (``issue`` needs ``staging_valid`` low), and the read data is taken only
+cycle sooner. A read is made only while no staged entry waits (``issue`` needs ``staging_valid`` low), and the read data is taken only
 when a staged entry loads, so no register samples the outputs in the cycle in which they change early. Every
 register holds the same value at every rising edge with and without the mutant, so no stimulus or check at the ports
 can tell them apart. This covers tag reuse right after a completion and a write and read of one entry back to back.
