@@ -113,11 +113,12 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/stamps/cts
 	@grep -A4 '^clock ' $(FLOW_OUT)/reports/cts_shift_timing.txt
 
 # global route and repair, which stops the flow unless the route has no overflow and timing is nearly met
-$(FLOW_OUT)/stamps/grt: $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/grt.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/grt: $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_recover.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/stamps/grt
-	$(OPENROAD) flow/grt.tcl > $(FLOW_OUT)/logs/5_grt.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/5_grt.log; false)
+	$(OPENROAD) flow/grt.tcl > $(FLOW_OUT)/logs/5_grt.log 2>&1 \
+	  || (tail -30 $(FLOW_OUT)/logs/5_grt.log; mv -f $@ $(FLOW_OUT)/5_grt_rejected.odb 2>/dev/null; false)
 	@grep -E '^global route' $(FLOW_OUT)/logs/5_grt.log
 
 $(FLOW_OUT)/stamps/route: $(FLOW_OUT)/5_grt.odb flow/setup.tcl flow/route.tcl flow/macro_pin_keepout.tcl FORCE

@@ -37,6 +37,7 @@ foreach round {1 2} {
   global_route -end_incremental -congestion_report_file $out/reports/congestion_repair_$round.rpt -allow_congestion
   unset_path_exceptions -to [get_ports tx_lane*]
 }
+source flow/grt_recover.tcl
 global_connect
 
 write_db $out/5_grt.odb
@@ -49,9 +50,8 @@ source flow/report_stage.tcl
 # detailed routing starts only on a global route without overflow and with timing nearly met. it follows the
 # route after the last repair, whose report the router writes only when that route overflows
 set overflow 0
-set report $out/reports/congestion_repair_2.rpt
-if {[file exists $report]} {
-  set overflow [llength [regexp -all -inline {violation type} [exec cat $report]]]
+if {[file exists $route_report]} {
+  set overflow [llength [regexp -all -inline {violation type} [exec cat $route_report]]]
 }
 # tx_fclk is judged with one corner loaded, since two corners in one session mix its latency
 set setup_slack 0.0
