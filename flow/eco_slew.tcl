@@ -13,7 +13,15 @@ set threshold 290.0
 set limit 320.0
 set repair_margin 30
 
-read_db $out/6_3_eco.odb
+# a second pass repairs what the first pass's route left, now on routed parasitics for the nets that the first pass
+# added (r29: 10 pins over 320 ps on two scan enable nets to clock gates, buffered by the first pass on estimates)
+set pass $::env(SLEW_PASS)
+set input [dict get {1 6_3_eco 2 6_4_eco} $pass]
+set output [dict get {1 6_4_eco 2 6_eco} $pass]
+set tag [dict get {1 "eco slew" 2 "eco slew pass 2"} $pass]
+set drc_report $out/reports/[dict get {1 eco_slew_drc.rpt 2 eco_slew_2_drc.rpt} $pass]
+
+read_db $out/$input.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 set_routing_layers -signal M2-M7 -clock M6-M7
@@ -26,10 +34,10 @@ proc read_parasitics {spef} {
 
 # the port budgets take their reference register when the constraints are read, so the routed parasitics come
 # first, as in sign-off, and again after the constraints' loads
-read_parasitics $out/6_3_eco.spef
+read_parasitics $out/$input.spef
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-read_parasitics $out/6_3_eco.spef
+read_parasitics $out/$input.spef
 
 proc slow_pins {threshold} {
   set pins {}
@@ -50,7 +58,7 @@ foreach pin [slow_pins $threshold] {
     dict set nets $net $slew
   }
 }
-puts "eco slew before: [llength $before] pins over $limit ps, [dict size $nets] nets with a pin over $threshold ps"
+puts "$tag before: [llength $before] pins over $limit ps, [dict size $nets] nets with a pin over $threshold ps"
 
 # functional hold at FF on the same extraction. the ECO repairs hold before two detailed routes, and the swap stage
 # can only swap flavors, which makes no RVT hold cell slower (r26: six rx lane 6 inputs at -4.5 ps). an endpoint
@@ -67,9 +75,10 @@ foreach pin $endpoints {
   if {[string first / [get_full_name $pin]] < 0 || [get_property $pin slack_max] < 40.0} continue
   lappend hold_pins $pin
 }
-# the shift-mode session's pins, whose paths are false in this mode
+# the shift-mode session's pins, whose paths are false in this mode. the first pass pads them
 set channel [open $out/6_3_eco_shift_hold.txt]
-foreach name [split [string trim [read $channel]] \n] {
+set names [expr {$pass == 1 ? [split [string trim [read $channel]] \n] : {}}]
+foreach name $names {
   if {$name eq ""} continue
   set pin [get_pins [string map {[ \\[ ] \\]} $name]]
   if {[llength $pin] != 1} {
@@ -81,18 +90,18 @@ foreach name [split [string trim [read $channel]] \n] {
 }
 close $channel
 unset_path_exceptions -to [get_ports tx_lane*]
-puts "eco slew before: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF in either mode"
+puts "$tag before: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF in either mode"
 
 if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
-  file copy -force $out/6_3_eco.odb $out/6_eco.odb
-  file copy -force $out/6_3_eco.spef $out/6_eco.spef
+  file copy -force $out/$input.odb $out/$output.odb
+  file copy -force $out/$input.spef $out/$output.spef
 } else {
   set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_* DFFLQx4_ASAP7_75t_*}
   set_dont_use [get_lib_cells */*_ASAP7_75t_SL]
   global_route -start_incremental
   # placement estimates under the extraction, as in the ECO, so that the nets that the repair adds get an estimate
   estimate_parasitics -placement
-  read_parasitics $out/6_3_eco.spef
+  read_parasitics $out/$input.spef
   set held {}
   foreach net [$block getNets] {
     if {[$net isSpecial] || [$net isDoNotTouch] || [dict exists $nets $net]} continue
@@ -107,7 +116,7 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
     if {![string match HB* [[$inst getMaster] getName]] || [$inst isDoNotTouch]} continue
     set input [$inst findITerm A]
     if {$input ne "NULL" && [$input getNet] ne "NULL" && [dict exists $nets [$input getNet]]} {
-      puts "eco slew: hold cell [$inst getName] left free on a net to repair"
+      puts "$tag: hold cell [$inst getName] left free on a net to repair"
       continue
     }
     $inst setDoNotTouch 1
@@ -132,12 +141,12 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
   set padded 0
   foreach pin $hold_pins {
     if {[catch {insert_buffer -buffer_cell HB1xp67_ASAP7_75t_R -load_pins [list $pin] -buffer_name eco_late_hold_$padded -net_name eco_late_hold_net_$padded} message]} {
-      puts "eco slew: no hold cell at [get_full_name $pin]: $message"
+      puts "$tag: no hold cell at [get_full_name $pin]: $message"
       continue
     }
     incr padded
   }
-  puts "eco slew: $padded hold cells added"
+  puts "$tag: $padded hold cells added"
   set new_cells {}
   set resized 0
   foreach inst [$block getInsts] {
@@ -149,7 +158,7 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
       incr resized
     }
   }
-  puts "eco slew: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $resized resized"
+  puts "$tag: [expr {[llength [$block getInsts]] - $cells_before}] cells added, $resized resized"
 
   # only the new and resized cells move in legalisation
   set moving {}
@@ -166,7 +175,7 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
   # where locked cells pack a region too densely for a new cell, every cell may move, as in the ECO, since every
   # net is drawn again below
   if {[catch {detailed_placement} message]} {
-    puts "eco slew legalization with unchanged cells locked failed, so every cell may move: $message"
+    puts "$tag legalization with unchanged cells locked failed, so every cell may move: $message"
     foreach inst $locked {
       $inst setPlacementStatus PLACED
     }
@@ -176,7 +185,7 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
     $inst setPlacementStatus PLACED
   }
   check_placement -verbose
-  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_slew.rpt -allow_congestion
+  global_route -end_incremental -congestion_report_file $out/reports/congestion_eco_slew_$pass.rpt -allow_congestion
 
   # every signal wire is drawn again from the guides, as in the ECO route, since an incremental detailed route
   # stopped on pins without access point beside new cells
@@ -186,19 +195,19 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
   }
   source flow/macro_pin_keepout.tcl
   macro_pin_keepout_add
-  detailed_route -output_drc $out/reports/eco_slew_drc.rpt -verbose 1
+  detailed_route -output_drc $drc_report -verbose 1
   macro_pin_keepout_remove
   global_connect
-  write_db $out/6_eco.odb
-  set violations [llength [regexp -all -inline {violation type} [exec cat $out/reports/eco_slew_drc.rpt]]]
-  puts "eco slew detailed route: $violations violations"
+  write_db $out/$output.odb
+  set violations [llength [regexp -all -inline {violation type} [exec cat $drc_report]]]
+  puts "$tag detailed route: $violations violations"
 
   source flow/cut_resistance.tcl
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
-  write_spef $out/6_eco.spef
-  read_parasitics $out/6_eco.spef
+  write_spef $out/$output.spef
+  read_parasitics $out/$output.spef
 }
 
-puts "eco slew after: [llength [slow_pins $limit]] pins over $limit ps, [llength [slow_pins $threshold]] over $threshold ps"
+puts "$tag after: [llength [slow_pins $limit]] pins over $limit ps, [llength [slow_pins $threshold]] over $threshold ps"
 set stage eco
 source flow/report_stage.tcl

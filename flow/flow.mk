@@ -155,8 +155,10 @@ $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco_route
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_route.log
 	$(OPENROAD) flow/eco_hold_shift.tcl > $(FLOW_OUT)/logs/6_eco_hold_shift.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_hold_shift.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_hold_shift.log
-	$(OPENROAD) flow/eco_slew.tcl > $(FLOW_OUT)/logs/6_eco_slew.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_slew.log; false)
+	SLEW_PASS=1 $(OPENROAD) flow/eco_slew.tcl > $(FLOW_OUT)/logs/6_eco_slew.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_slew.log; false)
 	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_slew.log
+	SLEW_PASS=2 $(OPENROAD) flow/eco_slew.tcl > $(FLOW_OUT)/logs/6_eco_slew_2.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_eco_slew_2.log; false)
+	@grep -E '^eco' $(FLOW_OUT)/logs/6_eco_slew_2.log
 
 # threshold swaps for the last misses, which keep every wire
 $(FLOW_OUT)/stamps/swap: $(FLOW_OUT)/6_eco.odb flow/setup.tcl flow/eco_swap.tcl $(STAGE_SDC) FORCE
