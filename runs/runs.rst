@@ -304,6 +304,17 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router and sign-off routing check)
      - 56,990
+   * - r29
+     - 826054c
+     - make signoff from an empty build folder at 884d97a, the global route repair of 4794259 and the second slew
+       pass of 6b98abc by hand, routed, sign-off
+     - 94,219 final
+     - +5.9 (flow report, SS)
+     - 0
+     - +7.8 (fast, emu_clk)
+     - 0
+     - 0 (router and sign-off routing check)
+     - 56,990
 
 Records
 -------
@@ -336,4 +347,5 @@ Records
 - `r26: clock trunks on M6 and M7 and a slew pass after the ECO route <r26_release.rst>`_
 - `r27: rx capture flops at their pins, macro pin keep-out, lane taps kept whole, hold pass in a full run <r27_release.rst>`_
 - `r28: make signoff on the RTL with the reset read as data mended and write-backs every four cycles <r28_release.rst>`_
+- `r29: make signoff on the RTL with the restart taken from the reset synchronizer's output <r29_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_
