@@ -39,8 +39,9 @@ the protocol models and the testbench, R22 to R37 are faults found while closing
        fills, and a write miss waiting in the OTT for an MSHR is never woken. After four such writes no write-data
        credit is left.
      - high
-     - A request that finds no free MSHR, no free victim entry or all ways held stays at the head of the issue
-       queue and retries when one is freed, and no request to its set passes it (rule 7).
+     - A request that finds no free MSHR, no free victim entry or all ways held waits in the retry queue, no new
+       request issues while it waits, and it retries when one is freed, and no request to its set passes it (rule
+       7).
      - Murphi message model (deadlock), ``test=writes`` with a slow emulator
    * - R4
      - Read X misses, the host writes X, then sends hits to other sets. The write stalls all issue for more than 65
