@@ -377,8 +377,9 @@ proc pin_of {iterm} {
 
 # a tree net whose far pins see a slow edge is split. a copy of its driver takes the half of the pins on the far side
 # of the longer axis, and each driver moves to the middle of its half, so that every pin keeps the same depth. a gate
-# that drives a slow net gets a buffer beside it instead, since a copy would load its enable. nets that are slow
-# because their driver's input is slow are left to the net above
+# is copied the same way, on its enable and scan enable nets, since a buffer after it put a third of the core_clk
+# registers one stage behind the rest (20 ps later on the mean in runs r28 and r29, and the latest register of both).
+# nets that are slow because their driver's input is slow are left to the net above
 proc split_slow_nets {limit skip_pattern} {
   set block [ord::get_db_block]
   for {set pass 0} {$pass < 4} {incr pass} {
@@ -394,18 +395,9 @@ proc split_slow_nets {limit skip_pattern} {
       if {[llength [get_property $output_pin clocks]] == 0} continue
       set loads [lsearch -all -inline -not [$net getITerms] [$driver findITerm $output]]
       if {[llength $loads] < 1 || [sink_slew $net] <= $limit} continue
-      set input_pin [get_pins [$driver getName]/[expr {$output eq "GCLK" ? "CLK" : "A"}]]
+      set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
+      set input_pin [get_pins [$driver getName]/$input]
       if {max([get_property $input_pin slew_max_rise], [get_property $input_pin slew_max_fall]) > $limit} continue
-      if {$output eq "GCLK"} {
-        lassign [$driver getLocation] x y
-        set buffer_net [add_buffer clkbuf_gate_[incr ::split_count] BUFx24_ASAP7_75t_SL $x [expr {$y + 270}] $net]
-        foreach iterm $loads {
-          $iterm disconnect
-          $iterm connect $buffer_net
-        }
-        incr split
-        continue
-      }
       if {[llength $loads] < 2} continue
       set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
       set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]
@@ -419,7 +411,19 @@ proc split_slow_nets {limit skip_pattern} {
       lassign [centre $near] x y
       $driver setLocation [expr {int($x)}] [expr {int($y)}]
       lassign [centre $far] x y
-      set copy_net [add_buffer clkbuf_split_[incr ::split_count] $master $x $y [[$driver findITerm A] getNet]]
+      if {$output eq "GCLK"} {
+        set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_s[incr ::split_count]]
+        $copy setLocation [expr {int($x)}] [expr {int($y)}]
+        $copy setPlacementStatus PLACED
+        foreach pin {CLK ENA SE} {
+          [$copy findITerm $pin] connect [[$driver findITerm $pin] getNet]
+        }
+        set copy_net [odb::dbNet_create $block [$driver getName]_s${::split_count}_clock]
+        $copy_net setSigType CLOCK
+        [$copy findITerm GCLK] connect $copy_net
+      } else {
+        set copy_net [add_buffer clkbuf_split_[incr ::split_count] $master $x $y [[$driver findITerm A] getNet]]
+      }
       foreach iterm $far {
         $iterm disconnect
         $iterm connect $copy_net

@@ -104,6 +104,32 @@ foreach bterm [$block getBTerms] {
 }
 puts "rx capture cells moved to their pins: $moved"
 
+# scan clock muxes at their clock pins
+# the placer put the tx_clk mux 45 um inside its pin in run r29 (13 um in r28), and the longer wires before and after
+# it put every tx lane tap 35 ps later, which the lanes read as derated latency against tx_fclk. each mux moves beside
+# the pin of its clock and is legalized there, and the tree stage keeps it where it lands
+foreach domain {core rx tx emu apb} {
+  set mux [$block findInst u_clocks/u_${domain}_clock_mux/u_mux]
+  set bterm [$block findBTerm ${domain}_clk]
+  if {$mux eq "NULL" || $bterm eq "NULL"} {
+    error "scan clock mux or clock pin of $domain not found"
+  }
+  set connected 0
+  foreach iterm [$mux getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] eq [$bterm getNet]} {
+      set connected 1
+    }
+  }
+  if {!$connected} {
+    error "[$mux getName] is not on the net of pin ${domain}_clk"
+  }
+  set pin [$bterm getBBox]
+  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 2000)}]
+  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 300)}]
+  $mux setLocation $x $y
+  puts [format "scan clock mux of %s moved beside its pin at %.1f %.1f um" $domain [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+}
+
 # scan_en and scan_mode are held constant in this mode, so their case analysis is lifted while the nets are buffered
 estimate_parasitics -placement
 unset_case_analysis [get_ports {scan_mode scan_en}]
