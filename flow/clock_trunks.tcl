@@ -377,9 +377,8 @@ proc pin_of {iterm} {
 
 # a tree net whose far pins see a slow edge is split. a copy of its driver takes the half of the pins on the far side
 # of the longer axis, and each driver moves to the middle of its half, so that every pin keeps the same depth. a gate
-# is copied the same way, on its enable and scan enable nets, since a buffer after it put a third of the core_clk
-# registers one stage behind the rest (20 ps later on the mean in runs r28 and r29, and the latest register of both).
-# nets that are slow because their driver's input is slow are left to the net above
+# is copied the same way, on its enable and scan enable nets, since a buffer after it would put its registers one
+# stage behind the rest. nets that are slow because their driver's input is slow are left to the net above
 proc split_slow_nets {limit skip_pattern} {
   set block [ord::get_db_block]
   for {set pass 0} {$pass < 4} {incr pass} {

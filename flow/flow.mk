@@ -113,7 +113,7 @@ $(FLOW_OUT)/5_cts.odb: $(FLOW_OUT)/stamps/cts
 	@grep -A4 '^clock ' $(FLOW_OUT)/reports/cts_shift_timing.txt
 
 # global route and repair, which stops the flow unless the route has no overflow and timing is nearly met
-$(FLOW_OUT)/stamps/grt: $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_recover.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/grt: $(FLOW_OUT)/5_cts.odb flow/setup.tcl flow/grt.tcl flow/grt_recover.tcl flow/tap_balance.tcl flow/clock_trunks.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/5_grt.odb: $(FLOW_OUT)/stamps/grt

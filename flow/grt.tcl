@@ -25,9 +25,13 @@ unset_dont_touch [get_cells -hierarchical *_clock_mux/*]
 
 # two rounds of repair, each on a fresh route, because a route after incremental repair moves long nets by tens of
 # microns and left 160 slew misses behind in r06. the lanes are left out as at placement
+source flow/tap_balance.tcl
 foreach round {1 2} {
   global_route -congestion_iterations 10 -congestion_report_file $out/reports/congestion_$round.rpt -allow_congestion -verbose
   estimate_parasitics -global_routing
+  if {$round == 2} {
+    balance_core_taps
+  }
   set_false_path -to [get_ports tx_lane*]
   global_route -start_incremental
   repair_design -slew_margin 10 -cap_margin 10

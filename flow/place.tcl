@@ -105,9 +105,8 @@ foreach bterm [$block getBTerms] {
 puts "rx capture cells moved to their pins: $moved"
 
 # scan clock muxes at their clock pins
-# the placer put the tx_clk mux 45 um inside its pin in run r29 (13 um in r28), and the longer wires before and after
-# it put every tx lane tap 35 ps later, which the lanes read as derated latency against tx_fclk. each mux moves beside
-# the pin of its clock and is legalized there, and the tree stage keeps it where it lands
+# a mux that the placer draws inside the block lengthens the wires before and after it, and the tx lanes read that
+# latency, derated, against tx_fclk. each mux moves beside its clock pin, and the tree stage keeps it there
 foreach domain {core rx tx emu apb} {
   set mux [$block findInst u_clocks/u_${domain}_clock_mux/u_mux]
   set bterm [$block findBTerm ${domain}_clk]
