@@ -378,8 +378,9 @@ proc pin_of {iterm} {
 # a tree net whose far pins see a slow edge is split. a copy of its driver takes the half of the pins on the far side
 # of the longer axis, and each driver moves to the middle of its half, so that every pin keeps the same depth. a gate
 # is copied the same way, on its enable and scan enable nets, since a buffer after it would put its registers one
-# stage behind the rest. nets that are slow because their driver's input is slow are left to the net above
-proc split_slow_nets {limit skip_pattern} {
+# stage behind the rest. a gate named in buffered_gates, which the tree stage hangs by its own arrival, gets a buffer
+# beside it instead. nets that are slow because their driver's input is slow are left to the net above
+proc split_slow_nets {limit skip_pattern {buffered_gates {}}} {
   set block [ord::get_db_block]
   for {set pass 0} {$pass < 4} {incr pass} {
     estimate_parasitics -placement
@@ -397,6 +398,16 @@ proc split_slow_nets {limit skip_pattern} {
       set input [expr {$output eq "GCLK" ? "CLK" : "A"}]
       set input_pin [get_pins [$driver getName]/$input]
       if {max([get_property $input_pin slew_max_rise], [get_property $input_pin slew_max_fall]) > $limit} continue
+      if {$output eq "GCLK" && [$driver getName] in $buffered_gates} {
+        lassign [$driver getLocation] x y
+        set buffer_net [add_buffer clkbuf_gate_[incr ::split_count] BUFx24_ASAP7_75t_SL $x [expr {$y + 270}] $net]
+        foreach iterm $loads {
+          $iterm disconnect
+          $iterm connect $buffer_net
+        }
+        incr split
+        continue
+      }
       if {[llength $loads] < 2} continue
       set xs [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 0}]
       set ys [lmap iterm $loads {lindex [[$iterm getInst] getLocation] 1}]

@@ -195,7 +195,7 @@ set tap_slew_limit 40.0
 # long tree nets are split now and again once the macros are hung, since their far pins would miss the clock slew
 # limit once routed
 set fixed_drivers {^((rx|tx)_(trunk|lane|fclk)|\w+_clock_driver$|core_tree_0$|core_tree_[1-3]_)}
-split_slow_nets 45.0 $fixed_drivers
+split_slow_nets 45.0 $fixed_drivers [dict keys $macro_gates]
 
 # repair once cloned the emu_clk scan mux, which put the clock on a data net with 740 ps of slew
 set_dont_touch [get_cells -hierarchical *_clock_mux/*]
@@ -267,7 +267,7 @@ foreach iterm $macro_pins {
   hang $iterm [expr {[arrival_of $iterm] - [dict get $tap_arrival $iterm]}]
 }
 
-split_slow_nets 45.0 $fixed_drivers
+split_slow_nets 45.0 $fixed_drivers [dict keys $macro_gates]
 detailed_placement
 estimate_parasitics -placement
 
