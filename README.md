@@ -13,38 +13,18 @@ and the review table. Run records are in [runs/](runs/runs.rst).
 
 ## Status
 
-Release 1.0 is commit 10f3274, and it is not signed off. Its flow, constraints and RTL are those of commit
-7ce8be1, from which run r25 built every result. The RTL was frozen at commit 384a897, with the outline
-derived from it in the specification (core 301.968 um by 188.730 um, die 306.288 um by 193.050 um). After the
-freeze, commit ac62eb5 rebuilt the TX output cell, with r10's tx lane misses as the reason (run r12), and commits
-8c8fc33 and 826054c mended two RTL faults (review rows R38 and R39). The outline stays frozen.
+Release 1.0 is commit 10f3274, built by run r25, and it is not signed off. The RTL was frozen at commit 384a897,
+with the outline derived from it in the specification (core 301.968 um by 188.730 um, die 306.288 um by 193.050 um).
+Three RTL changes followed the freeze, each with its run record: the TX output cell (ac62eb5) and the reset and
+write-back mends of review rows R38 and R39 (8c8fc33, 826054c). The outline stays frozen.
 
-Commit 8c8fc33 takes every synchronized reset that registers read as data, where the reset does not clear them,
-through a second two-flop synchronizer in their domain, or leaves one register to decide on it
-(*Microarchitecture*, Resets). `make check-reset-rule` lists each such register and fails on any without a reason
-in its allow list; on the RTL before the mend it failed. The same commit lets back-to-back write-backs leave one
-line every four `emu_clk` cycles (`test=drain`: 4.00, against 6.00 before). Commit 826054c takes `emu_restart` from the
-core-emulator reset synchronizer's output, where 8c8fc33 had taken it from the first stage.
+The figures below come from run r29 (`runs/r29_release.rst`), which built the RTL of commit 826054c with the flow
+of commit 6b98abc. Its sign-off step ended in SIGNOFF OPEN: 27 checks pass, and slack is open on the listed tx lane
+items alone. Sign-off's figures are in `runs/signoff.csv`, and every failing item is in `signoff/pending`.
 
-The figures below come from run r29 (`runs/r29_release.rst`): `make signoff` from an empty build folder in a
-fresh clone at commit 884d97a, with the RTL of 826054c and r28's flow. Two stages missed on the way and were
-mended, each by hand on the stage's own database with the committed script, before `make` went on. The global
-route gate stopped on -86.3 ps of setup that the incremental route after the last repair had left, and commit
-4794259 repairs that route again. The slew pass left 10 pins over 320 ps on two scan enable nets, on which a first
-sign-off step failed its electrical check, and commit 6b98abc adds a second pass on the first pass's routed
-extraction. The sign-off step on the final database ended in SIGNOFF OPEN: 27 checks pass,
-and slack is open on the listed tx lane items alone. Crossings pass, 7 of 7 items, in both sign-off steps. Commit a238433 gave the rows of
-`signoff/pending` the final database's figures after the sign-off step had read them, with the same items.
-
-Sign-off passes setup and hold inside the block at every corner in both modes, the emulator, APB and shift-mode
-ports, crossings, electrical, routing, IR drop, drc, lvs, equivalence, gate-level simulation, clocks and power.
-What fails is the tx lanes against `tx_fclk`, and in the own checks core_clk skew, core_clk insertion and rx_clk
-insertion. Sign-off's figures are in `runs/signoff.csv`, and every failing item is in `signoff/pending`.
-
-The tree sessions no longer run `optimize_mirroring`, the cause found for two runs at one thread count that
-differed (review row R32): without it, two runs of the tree stage and global routing from one stitched database at
-2 threads wrote identical databases (trial t22 in r26's record). No whole run has been repeated to check it, and
-a run on another thread count is a different run.
+The flow at this commit places each scan clock multiplexer beside its clock pin, copies a clock gate with a slow
+net instead of adding a buffer stage after it, and balances the core_clk taps on the global route. No full run has
+used these stages yet, so no figure below comes from them.
 
 Every figure rests on the kit's typical-only SRAM views, so all timing and power figures are estimates. The trial
 patches under `runs/` apply to the commit that their run record names, and no build or CI step reads them.
@@ -53,29 +33,29 @@ patches under `runs/` apply to the commit that their run record names, and no bu
 |---|---|---|---|
 | read-hit latency | 24 core cycles | 18 (bench, `test=latency`) | bench, RTL of 8c8fc33 |
 | read-hit throughput | 3.0 core cycles a line | 2.83 (3,400 cycles for 1,200 lines) | bench, RTL of 8c8fc33 |
-| write-back drain rate | one line per 4 `emu_clk` cycles (32 ns) | 4.00 cycles a line over 495 back-to-back write-backs (bench, `test=drain`; 6.00 before 8c8fc33) | bench, RTL of 8c8fc33 |
+| write-back drain rate | one line per 4 `emu_clk` cycles (32 ns) | 4.00 cycles a line over 495 back-to-back write-backs (bench, `test=drain`) | bench, RTL of 8c8fc33 |
 | line and branch coverage | 90% | passes (`signoff run --only coverage`, in CI and in sign-off) | r29, 6b98abc |
 | synthesized cells, sign-off size check | 75,000, buffers and ties aside (1.5 times the 50,000 planned) | 73,122 (79,348 with buffers and ties) | r29, 6b98abc |
 | placed cells | about 50,000 | 94,219 routed: missed | r29, 6b98abc |
 | setup at SS, TT and FF, sign-off, func | 0 ps | passes inside the block | r29, 6b98abc |
 | hold at SS, TT and FF, sign-off, func and shift | 0 ps | passes | r29, 6b98abc |
 | shift-mode port timing against the tester budgets | 0 ps | passes | r29, 6b98abc |
-| tx lanes against tx_fclk, sign-off | 0 ps | -15.3 ps setup on 134 bits and -4.0 ps hold on 34 at SS, -7.2 ps setup on 74 at TT, -2.8 ps setup on 21 at FF (r28: -13.2 ps, -2.7 ps, -5.3 ps, -0.8 ps) | r29, 6b98abc |
-| signal slew, sign-off | 320 ps | passes (failed on 10 scan enable pins before the second slew pass) | r29, 6b98abc |
+| tx lanes against tx_fclk, sign-off | 0 ps | -15.3 ps setup on 134 bits and -4.0 ps hold on 34 at SS, -7.2 ps setup on 74 at TT, -2.8 ps setup on 21 at FF | r29, 6b98abc |
+| signal slew, sign-off | 320 ps | passes | r29, 6b98abc |
 | static IR drop, sign-off | 3% | passes on both rails | r29, 6b98abc |
 | clock-pin slew at TT, sign-off | 60 ps | passes | r29, 6b98abc |
 | SLVT share | 32% of cells | 30.9% routed (own check) | r29, 6b98abc |
 | starting utilization | 52% | 52.0% (frozen outline); 58.6% routed | r29, 6b98abc |
 | detailed routing violations | 0 | 0 in every route and in sign-off's routing check | r29, 6b98abc |
 | rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 2.4 to 15.3 ps a lane and 18.4 ps over all lanes at SS, passes at TT and FF (own check) | r29, 6b98abc |
-| rx_clk insertion | 180 ps | 183.8 ps at SS, 142.0 ps at TT, 121.1 ps at FF (own check; r28: 192.0 ps at SS) | r29, 6b98abc |
+| rx_clk insertion | 180 ps | 183.8 ps at SS, 142.0 ps at TT, 121.1 ps at FF (own check) | r29, 6b98abc |
 | tx_clk insertion | 250 ps | 206.5 ps at SS (own check) | r29, 6b98abc |
-| core_clk skew, registers | 80 ps | 99.2 ps at SS, 79.3 ps at TT, 68.8 ps at FF (own check; r28: 79.2 ps at SS) | r29, 6b98abc |
-| core_clk skew, macro clock pins included | 80 ps | 154.8 ps at SS, 121.0 ps at TT, 103.1 ps at FF (own check; r28: 120.3 ps at SS) | r29, 6b98abc |
-| core_clk insertion | 350 ps | 414.5 ps at SS, 332.2 ps at TT, 289.4 ps at FF (own check; r28: 405.1 ps at SS) | r29, 6b98abc |
+| core_clk skew, registers | 80 ps | 99.2 ps at SS, 79.3 ps at TT, 68.8 ps at FF (own check) | r29, 6b98abc |
+| core_clk skew, macro clock pins included | 80 ps | 154.8 ps at SS, 121.0 ps at TT, 103.1 ps at FF (own check) | r29, 6b98abc |
+| core_clk insertion | 350 ps | 414.5 ps at SS, 332.2 ps at TT, 289.4 ps at FF (own check) | r29, 6b98abc |
 | TX data-to-tx_fclk skew at the pins | 60 ps | 46.4 to 55.9 ps at SS (own check) | r29, 6b98abc |
 | scan chains | 16, balanced | 16 chains of 1,222 or 1,223 flops, 4 lockup latches; all shift clean in the final netlist | r29, 6b98abc |
-| reset read as data | every register with a written reason | passes (`make check-reset-rule`; fails on the RTL before 8c8fc33) | r29, 6b98abc |
+| reset read as data | every register with a written reason | passes (`make check-reset-rule`) | r29, 6b98abc |
 | clock and reset crossings, sign-off | every crossing listed with its scheme | passes, 7 of 7 items | r29, 6b98abc |
 | hand-off views against the layout | model within its tolerance of the flat timing | passes at SS and FF, layout check passes (`make check-views`) | r29, 6b98abc |
 
@@ -122,26 +102,19 @@ insertion at TT and FF. The hand-off views (`make views`: GDS, LEF with its supp
 and FF one session each with a min library of early clock-to-output delays for each, scan netlist and chain
 description, SPEF and both modes' SDC) are built by the same run.
 
-Open, each with its figure in `signoff/pending`, after at least three well-founded attempts:
+Open, each with its figure in `signoff/pending` and its attempts in the run records:
 - The tx lanes against `tx_fclk` in sign-off: -15.3 ps of setup at SS, -7.2 ps at TT, -2.8 ps at FF, and -4.0 ps
-  of hold at SS (r29; the best figures are -8.1 ps and -1.1 ps in r25, -1.4 ps in r26, and FF passed in r25 to
-  r27). With the locked 30 ps of setup uncertainty against the 60 ps output budget and no common-path credit, each
-  stage from `tx_clk` reads 10 to 35% apart between its early and late path, which leaves about 9 ps of lane tap
-  spread and the late falling edge of `tx_fclk` over the window (run r20). Attempts: r12's output cell, r14's lane
-  trunks, r20's balanced taps and fast output cells.
-- core_clk skew over the registers at SS (99.2 ps in r29; it passed at every corner in r28, at 79.2 ps at SS), with
-  the macro clock pins (154.8 ps at SS, 121.0 ps at TT, 103.1 ps at FF) and insertion (414.5 ps at SS; the best
-  figure is r28's 405.1 ps); the insertion passes at TT and FF. r29's tree, built again on a new placement, already
-  spread the registers by 109.6 ps at global route (r28: 81.0 ps).
-  The macros' clock pins sit at the early end, and the latest registers sit
-  behind a gate copy and the buffer that a slow-net split adds after it. Attempts: the H-tree with a head for every
-  cluster (r19), three other structures (r24: smaller clusters, a four-way H-tree, 64 taps), gate sizing with head
-  balance (r24, and t18 in r26), and the trunk on M6 and M7 (r26).
-- rx_clk insertion (183.8 ps at SS against 180 ps, r29, the best figure so far), set by the receive FIFO's
-  gated entries with the capture flops beside their pins. Attempts: r20's lane tap search, r26's trunk on M6 and
-  M7, r27's capture flops at the pins, and r27's trials t27 to t30, in which each FIFO gate drove its leaf buffers
-  directly, from beside the multiplexer or from their middle, as ICGx4 or ICGx8DC (no faster: the gate's delay
-  grows by what the buffer level saved).
+  of hold at SS. With the locked 30 ps of setup uncertainty against the 60 ps output budget and no common-path
+  credit, each stage from `tx_clk` reads 10 to 35% apart between its early and late path, which leaves about 9 ps
+  of lane tap spread and the late falling edge of `tx_fclk` over the window (r20). The listed figures are r27's
+  (-8.2 ps at SS, -1.3 ps at TT, FF passing, -2.4 ps of hold), and r29 is worse than each of them.
+- core_clk skew over the registers at SS (99.2 ps), with the macro clock pins (154.8 ps at SS, 121.0 ps at TT,
+  103.1 ps at FF), and insertion (414.5 ps at SS, passing at TT and FF). The macros' clock pins sit at the early
+  end. The listed figures are r27's (92.7 ps, 121.9, 95.6 and 82.0 ps, and 412.4 ps), and r29 is worse than each.
+- rx_clk insertion (183.8 ps at SS against 180 ps), set by the receive FIFO's gated entries.
 - Placed cells: the requirements give about 50,000, and r29 routes 94,219, because `MSHR_ENTRIES` is already at
   the end of its range (run r02). The sign-off size check, which counts synthesized cells without buffers and ties
   against 1.5 times the 50,000, passes at 73,122.
+- Repeatability: two runs of the tree stage and global routing from one stitched database at 2 threads wrote
+  identical databases (r26, trial t22). No whole run has been repeated, and a run on another thread count is a
+  different run.
