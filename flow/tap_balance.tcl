@@ -186,4 +186,9 @@ proc balance_core_taps {} {
     set changes [tap_changes $ranges $middle $latest]
     report_taps "pass $pass" $ranges $changes
   }
+
+  # the route estimate leaves the cells and nets made here marked as edited, and the repair that follows would stop
+  # on them (EST-0104), so a placement estimate clears them first
+  estimate_parasitics -placement
+  estimate_parasitics -global_routing
 }
