@@ -104,30 +104,29 @@ foreach bterm [$block getBTerms] {
 }
 puts "rx capture cells moved to their pins: $moved"
 
-# scan clock muxes at their clock pins
-# a mux that the placer draws inside the block lengthens the wires before and after it, and the tx lanes read that
-# latency, derated, against tx_fclk. each mux moves beside its clock pin, and the tree stage keeps it there
-foreach domain {core rx tx emu apb} {
-  set mux [$block findInst u_clocks/u_${domain}_clock_mux/u_mux]
-  set bterm [$block findBTerm ${domain}_clk]
-  if {$mux eq "NULL" || $bterm eq "NULL"} {
-    error "scan clock mux or clock pin of $domain not found"
-  }
-  set connected 0
-  foreach iterm [$mux getITerms] {
-    if {[$iterm isInputSignal] && [$iterm getNet] eq [$bterm getNet]} {
-      set connected 1
-    }
-  }
-  if {!$connected} {
-    error "[$mux getName] is not on the net of pin ${domain}_clk"
-  }
-  set pin [$bterm getBBox]
-  set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 2000)}]
-  set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 300)}]
-  $mux setLocation $x $y
-  puts [format "scan clock mux of %s moved beside its pin at %.1f %.1f um" $domain [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+# tx_clk scan mux at its pin
+# the lane taps sit along the east edge beside the tx_clk pin, but the placer can draw the mux towards the tx logic
+# inside the block, and the lanes read the longer trunk, derated, against tx_fclk. the other muxes stay where the
+# placer puts them, nearer their gated registers, which set their insertion
+set mux [$block findInst u_clocks/u_tx_clock_mux/u_mux]
+set bterm [$block findBTerm tx_clk]
+if {$mux eq "NULL" || $bterm eq "NULL"} {
+  error "tx_clk scan mux or clock pin not found"
 }
+set connected 0
+foreach iterm [$mux getITerms] {
+  if {[$iterm isInputSignal] && [$iterm getNet] eq [$bterm getNet]} {
+    set connected 1
+  }
+}
+if {!$connected} {
+  error "[$mux getName] is not on the net of pin tx_clk"
+}
+set pin [$bterm getBBox]
+set x [expr {min(max([$pin xCenter], [$core xMin]), [$core xMax] - 2000)}]
+set y [expr {min(max([$pin yCenter], [$core yMin]), [$core yMax] - 300)}]
+$mux setLocation $x $y
+puts [format "tx_clk scan mux moved beside its pin at %.1f %.1f um" [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
 
 # scan_en and scan_mode are held constant in this mode, so their case analysis is lifted while the nets are buffered
 estimate_parasitics -placement
