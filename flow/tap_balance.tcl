@@ -106,8 +106,9 @@ proc balance_core_taps {} {
     }
   }
 
-  # a delay cell costs at least the delay of a strong buffer, so a tap gets one only for a larger change
-  set smallest_insert 10.0
+  # the fastest delay cell adds about 15 ps with its wire and the tap's slower input edge, so a tap gets one only for
+  # a larger change, since a smaller one would overshoot and could move the latest register
+  set smallest_insert 16.0
   set ranges [tap_ranges $taps]
   set middle 0.0
   set latest 0.0
