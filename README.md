@@ -22,8 +22,8 @@ The figures below come from run r29 (`runs/r29_release.rst`), which built the RT
 of commit 6b98abc. Its sign-off step ended in SIGNOFF OPEN: 27 checks pass, and slack is open on the listed tx lane
 items alone. Sign-off's figures are in `runs/signoff.csv`, and every failing item is in `signoff/pending`.
 
-The flow at this commit places each scan clock multiplexer beside its clock pin, copies a clock gate with a slow
-net instead of adding a buffer stage after it, and balances the core_clk taps on the global route. No full run has
+The flow at this commit places the `tx_clk` scan multiplexer beside its pin, copies a clock gate with a slow net
+instead of adding a buffer stage after it, and balances the core_clk taps on the global route. No full run has
 used these stages yet, so no figure below comes from them.
 
 Every figure rests on the kit's typical-only SRAM views, so all timing and power figures are estimates. The trial
