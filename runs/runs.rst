@@ -315,6 +315,26 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router and sign-off routing check)
      - 56,990
+   * - t30 (trial)
+     - 826054c
+     - from r29's synthesis, floorplan and grid, flow of fd916e2 to 0987132 at 11 threads, to the ECO route
+     - 89,612 at global route
+     - -1.3 (global route gate, SS)
+     - -1.3
+     - 0.0 (global route gate)
+     - 0
+     - 0 (router, ECO route)
+     - 56,990
+   * - t31 (trial)
+     - 826054c
+     - from r29's synthesis, floorplan and grid, flow of 8a85682 at 4 threads, to global route
+     - 89,352 at global route
+     - -8.3 (global route gate, SS)
+     - not read
+     - -8.6 (global route gate)
+     - 0
+     - not routed
+     - 56,990
 
 Records
 -------
@@ -348,4 +368,5 @@ Records
 - `r27: rx capture flops at their pins, macro pin keep-out, lane taps kept whole, hold pass in a full run <r27_release.rst>`_
 - `r28: make signoff on the RTL with the reset read as data mended and write-backs every four cycles <r28_release.rst>`_
 - `r29: make signoff on the RTL with the restart taken from the reset synchronizer's output <r29_release.rst>`_
+- `r30: the tx_clk scan mux at its pin, gate copies and tap balance, trials t30 and t31 <r30_tree_mends.rst>`_
 - `mutants and their survivors <mutants.rst>`_
