@@ -24,7 +24,8 @@ items alone. Sign-off's figures are in `runs/signoff.csv`, and every failing ite
 
 The flow at this commit places the `tx_clk` scan multiplexer beside its pin, copies a clock gate with a slow net
 instead of adding a buffer stage after it, and balances the core_clk taps on the global route. No full run has
-used these stages yet, so no figure below comes from them.
+used these stages yet, so no figure below comes from them. Trials t30 and t31 ran them from r29's synthesis to the
+ECO route and to global route (`runs/r30_tree_mends.rst`).
 
 Every figure rests on the kit's typical-only SRAM views, so all timing and power figures are estimates. The trial
 patches under `runs/` apply to the commit that their run record names, and no build or CI step reads them.
