@@ -59,7 +59,7 @@ if {$core_area <= 0 || $used <= 0} {
   add_row utilization - - "FAIL (no core area or no cells)"
   incr failures
 } else {
-  add_row utilization [format "%.1f %%" [expr {100.0 * $used / $core_area}]] - "report (52.0 % at the floorplan)"
+  add_row utilization [format "%.1f %%" [expr {100.0 * $used / $core_area}]] - "report (target 52 % at the floorplan)"
 }
 
 close $table

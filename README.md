@@ -46,7 +46,7 @@ patches under `runs/` apply to the commit that their run record names, and no bu
 | static IR drop, sign-off | 3% | passes on both rails | r29, 6b98abc |
 | clock-pin slew at TT, sign-off | 60 ps | passes | r29, 6b98abc |
 | SLVT share | 32% of cells | 30.9% routed (own check) | r29, 6b98abc |
-| starting utilization | 52% | 52.0% (frozen outline); 58.6% routed | r29, 6b98abc |
+| starting utilization | 52% | 52.06% at the floorplan (floorplan check); 58.6% routed (own check) | r29, 6b98abc |
 | detailed routing violations | 0 | 0 in every route and in sign-off's routing check | r29, 6b98abc |
 | rx_clk lane capture spread, one lane and all lanes | 20 ps, 60 ps | 2.4 to 15.3 ps a lane and 18.4 ps over all lanes at SS, passes at TT and FF (own check) | r29, 6b98abc |
 | rx_clk insertion | 180 ps | 183.8 ps at SS, 142.0 ps at TT, 121.1 ps at FF (own check) | r29, 6b98abc |
