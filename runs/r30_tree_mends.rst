@@ -219,6 +219,10 @@ so the ECO route stage reads within half a ps of the final database there. The c
 The tx lanes' setup at SS and TT is better than r29's but still worse than the listed figures, by 3.5 and 2.6 ps.
 rx_clk insertion read 186.6 ps with t30's ``rx_clk`` multiplexer at its pin, which 8a85682 no longer moves.
 
+The first slew pass of t30 found 5 pins over 320 ps and 21 nets with a pin over 290 ps on the ECO route's
+extraction (r29: 35 pins and 14 nets), added 23 cells and resized 7. Its route had not ended when this record was
+written.
+
 The own clock tables of both trials and the balance lines of each run of it are in ``r30_tree_mends/``.
 
 Not run
