@@ -1,5 +1,5 @@
-r30: scan clock muxes at their pins, gate copies and tap balance, trial to the ECO route
-=======================================================================================
+r30: the tx_clk scan mux at its pin, gate copies and tap balance, trials to the ECO route
+=========================================================================================
 
 r29 laid out the RTL of 826054c with r28's clock structure and lane taps, and came out worse than the figures at
 which the tx lanes and the core_clk tree are listed: the tx lanes at -15.3 ps of setup at SS against -8.2 ps, the
@@ -218,6 +218,12 @@ so the ECO route stage reads within half a ps of the final database there. The c
 80 ps target at every corner (48.1 ps at TT, 42.7 ps at FF), and every core_clk row is better than its listed figure.
 The tx lanes' setup at SS and TT is better than r29's but still worse than the listed figures, by 3.5 and 2.6 ps.
 rx_clk insertion read 186.6 ps with t30's ``rx_clk`` multiplexer at its pin, which 8a85682 no longer moves.
+
+The worst lane bit at SS (``r30_tree_mends/t30_worst_lane_path_ss.txt``, ``tx_lane4[0]``, -11.7 ps) shares the
+multiplexer, ``tx_trunk`` and ``tx_trunk_north`` with ``tx_fclk``'s path, and those three cells and their wires read
+101.8 ps on the late path against 84.7 ps on the early one, 17.1 ps that no common-path credit takes back. The lane
+tap then takes 49.3 ps against 44.1 ps for ``tx_fclk``'s tap. Shortening that common path further is what the lanes
+need next.
 
 The first slew pass of t30 found 5 pins over 320 ps and 21 nets with a pin over 290 ps on the ECO route's
 extraction (r29: 35 pins and 14 nets), added 23 cells and resized 7. Its route had not ended when this record was
