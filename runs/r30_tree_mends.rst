@@ -226,8 +226,8 @@ tap then takes 49.3 ps against 44.1 ps for ``tx_fclk``'s tap. Shortening that co
 need next.
 
 The first slew pass of t30 found 5 pins over 320 ps and 21 nets with a pin over 290 ps on the ECO route's
-extraction (r29: 35 pins and 14 nets), added 23 cells and resized 7. Its route had not ended when this record was
-written.
+extraction (r29: 35 pins and 14 nets), added 23 cells and resized 7, routed with no violation and left 4 pins over
+320 ps (r29: 10) for the second pass, which did not run.
 
 The own clock tables of both trials and the balance lines of each run of it are in ``r30_tree_mends/``.
 
@@ -239,5 +239,5 @@ above are the flow's and the own check's, not sign-off's. The flow as committed 
 multiplexer alone at its pin, and the 16 ps limit of the balance) has run the tree stage and global routing only
 in parts: t31 had the old limit, and the new limit ran on r29's global route database alone. The gate copies add
 load to the enable and scan enable nets. Global routing repaired them in both trials (t30 -1.3 ps of setup and 0.0
-ps of hold at its gate, t31 -8.3 and -8.6 ps), and the slew passes on them were not seen to the end. Every figure
+ps of hold at its gate, t31 -8.3 and -8.6 ps), and the second slew pass was not run. Every figure
 rests on the typical-only SRAM views and is an estimate.
