@@ -105,10 +105,33 @@ proc lane_groups {} {
   set split {}
   dict for {key pins} $groups {
     if {[lindex $key 0] eq "tx" && [lindex $key 1] ne "fclk"} {
-      set pins [lsort -command {apply {{a b} {expr {[lindex [[$a getInst] getLocation] 1] - [lindex [[$b getInst] getLocation] 1]}}}} $pins]
-      set half [expr {[llength $pins] / 2}]
-      dict set split [lreplace $key 2 2 low] [lrange $pins 0 [expr {$half - 1}]]
-      dict set split [lreplace $key 2 2 high] [lrange $pins $half end]
+      # a lane splits by bits, not by pins: the select cell and the inverter of one bit take its two edges, and a bit
+      # whose two pins hung on different taps would read the skew between the taps in its window
+      set bits {}
+      foreach iterm $pins {
+        regsub {/u_(select|clock_invert)$} [[$iterm getInst] getName] {} bit
+        dict lappend bits $bit $iterm
+      }
+      set order {}
+      dict for {bit bit_pins} $bits {
+        set y 0.0
+        foreach iterm $bit_pins {
+          set y [expr {$y + [lindex [[$iterm getInst] getLocation] 1]}]
+        }
+        lappend order [list $bit [expr {$y / [llength $bit_pins]}]]
+      }
+      set order [lsort -real -index 1 $order]
+      set half [expr {[llength $order] / 2}]
+      set low {}
+      set high {}
+      foreach entry [lrange $order 0 [expr {$half - 1}]] {
+        lappend low {*}[dict get $bits [lindex $entry 0]]
+      }
+      foreach entry [lrange $order $half end] {
+        lappend high {*}[dict get $bits [lindex $entry 0]]
+      }
+      dict set split [lreplace $key 2 2 low] $low
+      dict set split [lreplace $key 2 2 high] $high
     } else {
       dict set split $key $pins
     }

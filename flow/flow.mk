@@ -129,9 +129,10 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/stamps/route
 	@grep -E '^detailed route' $(FLOW_OUT)/logs/6_route.log
 
 # repair of the extracted timing on the routed database, in both modes, then a detailed route from the guides
-.PHONY: eco swap
+.PHONY: eco swap lanes
 eco: $(FLOW_OUT)/6_eco.odb
 swap: $(FLOW_OUT)/6_swap.odb
+lanes: $(FLOW_OUT)/6_lanes.odb
 
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/cut_resistance.tcl flow/setup_shift.tcl flow/eco_shift.tcl flow/eco.tcl flow/off_macros.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
@@ -168,7 +169,16 @@ $(FLOW_OUT)/6_swap.odb: $(FLOW_OUT)/stamps/swap
 	$(OPENROAD) flow/eco_swap.tcl > $(FLOW_OUT)/logs/6_swap.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_swap.log; false)
 	@grep -E '^eco swap' $(FLOW_OUT)/logs/6_swap.log
 
-$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_swap.odb flow/setup.tcl flow/final.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+# tx lane cells centred in the tx_fclk window by threshold swaps, read one corner to a session as sign-off reads them
+$(FLOW_OUT)/stamps/lanes: $(FLOW_OUT)/6_swap.odb flow/setup.tcl flow/eco_lanes.tcl flow/eco_lanes.sh $(STAGE_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/6_lanes.odb: $(FLOW_OUT)/stamps/lanes
+	@mkdir -p $(FLOW_OUT)/reports
+	flow/eco_lanes.sh $(NUM_CORES) > $(FLOW_OUT)/logs/6_lanes.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_lanes.log; false)
+	@grep -E '^eco lanes' $(FLOW_OUT)/logs/6_lanes.log
+
+$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_lanes.odb flow/setup.tcl flow/final.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
