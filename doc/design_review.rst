@@ -5,7 +5,7 @@ The plan of the block was reviewed against its requirements by working concrete 
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Each row below is a fault found with its failing case, and the fix now in the specification.
 R13 to R17 are cases found later, whose fixes changed the architecture, R18 to R21 are faults found by
-the protocol models and the testbench, R22 to R37 are faults found while closing the layout, and R38 and R39 are faults found in the RTL after it. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
+the protocol models and the testbench, R22 to R37 are faults found while closing the layout, R38 and R39 are faults found in the RTL after it, and R40 is a fault in the layout flow found after those. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
 *Protocol models*.
 
 .. list-table::
@@ -339,3 +339,13 @@ the protocol models and the testbench, R22 to R37 are faults found while closing
        last beat is taken from the request FIFO. All four beats are still held in ``emu_clk`` registers before
        ``emu_req_valid`` rises.
      - ``test=drain``
+   * - R40
+     - The tree stage split each tx lane's clock pins in two halves by height, so bit 8 of every lane hung its
+       select cell on one tap and its inverter on the other and read the skew between the taps in its window. The
+       lane taps were balanced on placement estimates alone, and after routing lanes 3 and 4 missed setup by 10
+       to 12 ps at SS with 6 to 10 ps of hold to spare (t30).
+     - high
+     - A lane splits between its taps by bits. A lane stage after the threshold swaps swaps the flavours of each
+       lane tap and of each bit's select cell and port buffer on the routed database, read one corner to a
+       session as sign-off reads them, so that each bit is centred in its ``tx_fclk`` window.
+     - r31, sign-off output timing
