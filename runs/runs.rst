@@ -335,6 +335,17 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - not routed
      - 56,990
+   * - r31
+     - 826054c
+     - make signoff from an empty build folder at 110991c, routed, sign-off; make signoff again at 38ef0ba for the
+       pending rows, with every stage up to date
+     - 93,849 final
+     - +9.9 (flow report, SS)
+     - 0
+     - +5.0 (fast, emu_clk)
+     - 0
+     - 0 (router and sign-off routing check)
+     - 56,990
 
 Records
 -------
@@ -369,4 +380,5 @@ Records
 - `r28: make signoff on the RTL with the reset read as data mended and write-backs every four cycles <r28_release.rst>`_
 - `r29: make signoff on the RTL with the restart taken from the reset synchronizer's output <r29_release.rst>`_
 - `r30: the tx_clk scan mux at its pin, gate copies and tap balance, trials t30 and t31 <r30_tree_mends.rst>`_
+- `r31: make signoff with the tx lanes split by bits and the lane stage <r31_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_
