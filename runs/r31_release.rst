@@ -3,9 +3,10 @@ r31: make signoff with the tx lanes split by bits and the lane stage
 
 ``make NUM_CORES=13 SIGNOFF_CORES=14 signoff`` ran in a fresh clone with an empty build folder at commit 110991c,
 from 13:30 to 17:24, on the RTL and crossing list of commit 826054c, unchanged since r29. No step ran by hand, and
-the run was not stopped. The layout, the hand-off views and the sign-off output in this record all come from that
-one command. An earlier start of the same command at commit f330636 was stopped in its global route stage, when
-the split lane bits below were found, and none of its results are used.
+the run was not stopped. The layout and the hand-off views in this record come from that one command, and the
+sign-off verdict from a second ``make signoff`` at commit 38ef0ba, in which every stage was up to date (see
+Sign-off). An earlier start of the same command at commit f330636 was stopped in its global route stage, when the
+split lane bits below were found, and none of its results are used.
 
 Tools: signoff 1.6d, OpenROAD 26Q2 with the installed OpenROAD-flow-scripts, Yosys 0.69+post, KLayout 0.30.8,
 Verilator 5.046 and Icarus Verilog 13.0.
@@ -18,25 +19,26 @@ clock gate with a slow net in place of a buffer after it, and the core_clk tap b
 changes for the tx lanes, both in commit 110991c.
 
 Split lane bits. The tree stage split each tx lane's clock pins in two halves by height, and each lane bit has two
-clock pins, the select cell's and the inverter's. In t30 bit 8 of every lane hung its select cell on one tap and its
-inverter on the other, so its rising and falling edges left through different taps and the bit read the skew between
-them in its window. In t30, at the slow corner, ``tx_lane7[8]`` read -8.4 ps of setup and -0.4 ps of hold, so its
-setup and hold slack summed to -8.8 ps, while that sum lay between -2.9 and +1.4 ps for every bit other than bit 8. ``lane_groups`` now splits a lane by bits.
-r31's tree stage database has no bit whose two clock pins hang on different taps.
+clock pins, the select cell's and the inverter's. In t30 bit 8 of every lane hung its select cell on one tap and
+its inverter on the other, so its rising and falling edges left through different taps and the bit read the skew
+between them in its window. In t30, at the slow corner, ``tx_lane7[8]`` read -8.4 ps of setup and -0.4 ps of hold,
+so its setup and hold slack summed to -8.8 ps, while that sum lay between -2.9 and +1.4 ps for every bit other than
+bit 8. ``lane_groups`` now splits a lane by bits. r31's tree stage database has no bit whose two clock pins hang on
+different taps.
 
 Lane stage. The tree stage balances the lane taps on placement estimates, and the routed wires then move each tap
-by a few ps against ``tx_fclk``. On t30's first slew pass database the lanes read, bit by bit at SS, between -11.7
-and +2.2 ps of setup, and lanes 3 and 4 missed setup by 10 to 12 ps with 6 to 10 ps of hold to spare. A new stage
-between the threshold swaps and fill (``make lanes``, ``flow/eco_lanes.sh`` with ``flow/eco_lanes.tcl``) swaps the
-flavour of each lane tap and of each bit's select cell and port buffer, which keeps every wire. It reads the lanes
-as sign-off reads them, one corner's libraries to a session, and judges each bit by its worst item at the three
-corners against the lane items' listed misses (setup -8.2 ps at SS and -1.3 ps at TT, hold -2.4 ps at SS, and 0 ps
-elsewhere). It runs three rounds and keeps the database whose own reading is best, since each round's swaps change
-the loads on the taps. ``tx_fclk``'s cells stay as the tree stage left them: in a trial a swap of ``tx_fclk``'s tap
-left every lane slack where it was until the timing was read again from the start, so the stage does not trust
-those readings.
+by a few ps against ``tx_fclk``. On t30's ECO route database the lanes read, bit by bit at SS, between -11.7 and
++2.2 ps of setup, and lanes 3 and 4 missed setup by up to 10.6 and 11.7 ps with at least 6.3 ps of hold to spare. A
+new stage between the threshold swaps and fill (``make lanes``, ``flow/eco_lanes.sh`` with ``flow/eco_lanes.tcl``)
+swaps the flavour of each lane tap and of each bit's select cell and port buffer, which keeps every wire. It reads
+the lanes as sign-off reads them, one corner's libraries to a session, and judges each bit by its worst item at the
+three corners against the lane items' listed misses (setup -8.2 ps at SS and -1.3 ps at TT, hold -2.4 ps at SS, and
+0 ps elsewhere). It runs three rounds and keeps the database whose own reading is best, since each round's swaps
+change the loads on the taps. ``tx_fclk``'s cells stay as the tree stage left them: in a trial a swap of
+``tx_fclk``'s tap left every lane slack where it was until the timing was read again from the start, so the stage
+does not trust those readings.
 
-On t30's database, with the split bits still in place, the stage went from -11.8 ps of setup and -0.9 ps of hold at
+On t30's first slew pass database, with the split bits still in place, the stage went from -11.8 ps of setup and -0.9 ps of hold at
 SS, -3.9 ps of setup at TT and +0.4 ps at FF to -5.9 and -0.1 ps at SS, +2.0 ps at TT and +4.4 ps at FF, as its
 third round read them.
 
