@@ -1,7 +1,7 @@
 source flow/setup.tcl
 set out $::env(FLOW_OUT)
 
-read_db $out/6_lanes.odb
+read_db $out/6_macro_clocks.odb
 source $platform/setRC.tcl
 set block [ord::get_db_block]
 

@@ -129,10 +129,11 @@ $(FLOW_OUT)/6_route.odb: $(FLOW_OUT)/stamps/route
 	@grep -E '^detailed route' $(FLOW_OUT)/logs/6_route.log
 
 # repair of the extracted timing on the routed database, in both modes, then a detailed route from the guides
-.PHONY: eco swap lanes
+.PHONY: eco swap lanes macro-clocks
 eco: $(FLOW_OUT)/6_eco.odb
 swap: $(FLOW_OUT)/6_swap.odb
 lanes: $(FLOW_OUT)/6_lanes.odb
+macro-clocks: $(FLOW_OUT)/6_macro_clocks.odb
 
 $(FLOW_OUT)/stamps/eco: $(FLOW_OUT)/6_route.odb flow/setup.tcl flow/extract.tcl flow/cut_resistance.tcl flow/setup_shift.tcl flow/eco_shift.tcl flow/eco.tcl flow/off_macros.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
@@ -178,7 +179,16 @@ $(FLOW_OUT)/6_lanes.odb: $(FLOW_OUT)/stamps/lanes
 	flow/eco_lanes.sh $(NUM_CORES) > $(FLOW_OUT)/logs/6_lanes.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_lanes.log; false)
 	@grep -E '^eco lanes' $(FLOW_OUT)/logs/6_lanes.log
 
-$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_lanes.odb flow/setup.tcl flow/final.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+# the earliest macro clock pins moved towards the registers by threshold swaps of their own leaf buffers
+$(FLOW_OUT)/stamps/macro_clocks: $(FLOW_OUT)/6_lanes.odb flow/setup.tcl flow/eco_macro_clocks.tcl flow/eco_macro_clocks.sh $(STAGE_SDC) FORCE
+	$(content_stamp)
+
+$(FLOW_OUT)/6_macro_clocks.odb: $(FLOW_OUT)/stamps/macro_clocks
+	@mkdir -p $(FLOW_OUT)/reports
+	flow/eco_macro_clocks.sh $(NUM_CORES) > $(FLOW_OUT)/logs/6_macro_clocks.log 2>&1 || (tail -30 $(FLOW_OUT)/logs/6_macro_clocks.log; false)
+	@grep -E '^eco macro clocks' $(FLOW_OUT)/logs/6_macro_clocks.log
+
+$(FLOW_OUT)/stamps/final: $(FLOW_OUT)/6_macro_clocks.odb flow/setup.tcl flow/final.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_final.odb $(FLOW_OUT)/6_final.def $(FLOW_OUT)/6_final.v &: $(FLOW_OUT)/stamps/final
