@@ -100,7 +100,7 @@ if {$step eq "table"} {
   set late [lsort -real $late]
   set early [lsort -real $early]
 
-  # macros by the leaf buffer that drives their clock pins, which must drive nothing else
+  # macros by the leaf buffer that drives their clock pins
   set drivers {}
   set pin_objects {}
   foreach inst [get_cells -hierarchical *] {
@@ -133,12 +133,16 @@ if {$step eq "table"} {
   dict for {driver entry} $drivers {
     set inst [$block findInst $driver]
     set master [$inst getMaster]
+
+    # a buffer that drives registers beside its macros would move them too, so it is read as it is and kept
+    set choices $flavours
     foreach {pin loads} [dict get $entry pins] {
-      if {$loads != 1} {
-        error "eco macro clocks: $driver drives $loads pins on the net of $pin"
+      if {$loads > [dict size [dict get $entry pins]]} {
+        set choices [list [flavour_of $inst]]
+        puts "eco macro clocks: $driver drives $loads pins on the net of $pin and is kept as it is"
       }
     }
-    foreach flavour $flavours {
+    foreach flavour $choices {
       swap_flavour $inst $flavour
       foreach pin_name [dict keys [dict get $entry pins]] {
         set pin [dict get $pin_objects $pin_name]
@@ -249,7 +253,7 @@ if {$step eq "table"} {
       set pick_margin [expr {min($pick_margin, [margin $readings])}]
     }
     foreach flavour $flavours {
-      if {$flavour eq $current || ![allowed $pins $current $flavour]} continue
+      if {$flavour eq $current || ![dict exists $pins $flavour] || ![allowed $pins $current $flavour]} continue
       set least 1e9
       dict for {pin readings} [dict get $pins $flavour] {
         set least [expr {min($least, [margin $readings])}]
