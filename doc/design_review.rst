@@ -5,7 +5,7 @@ The plan of the block was reviewed against its requirements by working concrete 
 counts against the floorplan, timing budgets across boundaries and corners, the clock and power plans, and the
 hazards of the design. Each row below is a fault found with its failing case, and the fix now in the specification.
 R13 to R17 are cases found later, whose fixes changed the architecture, R18 to R21 are faults found by
-the protocol models and the testbench, R22 to R37 are faults found while closing the layout, R38 and R39 are faults found in the RTL after it, and R40 is a fault in the layout flow found after those. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
+the protocol models and the testbench, R22 to R37 are faults found while closing the layout, R38 and R39 are faults found in the RTL after it, and R40 and R41 are faults in the layout flow found after those. The last column names the test or run that covers each case. Bench runs are named by their ``test`` argument, and the two Murphi models are those of
 *Protocol models*.
 
 .. list-table::
@@ -349,3 +349,14 @@ the protocol models and the testbench, R22 to R37 are faults found while closing
        lane tap and of each bit's select cell and port buffer on the routed database, read one corner to a
        session as sign-off reads them, so that each bit is centred in its ``tx_fclk`` window.
      - r31, sign-off output timing
+   * - R41
+     - The tree stage hangs the macros ahead of the registers, and the data banks of group 0, nearest the root,
+       took the earliest clock pins of the whole core_clk tree. In r31 the first of them,
+       ``u_datapath/g_group[0].g_column[2]``, reached its pin 105.8 ps before the latest register at SS and
+       84.3 ps before it at FF, against the 80 ps skew target, while the registers alone spread by 49.7 ps.
+     - medium
+     - A macro clock stage after the lane stage gives each macro's own leaf buffer the flavour that brings its clock
+       pin inside the registers' 80 ps window at SS, TT and FF, read one corner to a session, where the macro's
+       paths keep 10 ps of slack and its clock pin 45 ps of slew. Every wire is kept. A leaf buffer that also
+       drives registers is left as it is.
+     - r32, own clock check
