@@ -346,6 +346,17 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router and sign-off routing check)
      - 56,990
+   * - r32
+     - 826054c
+     - make signoff from an empty build folder at 7d0114d, stopped at the macro clock stage; make signoff again at
+       f11b7b5 from that stage on, routed, sign-off
+     - 93,533 final
+     - +7.8 (flow report, SS)
+     - 0
+     - +6.8 (fast, emu_clk)
+     - 0
+     - 0 (router and sign-off routing check)
+     - 56,990
 
 Records
 -------
@@ -381,4 +392,5 @@ Records
 - `r29: make signoff on the RTL with the restart taken from the reset synchronizer's output <r29_release.rst>`_
 - `r30: the tx_clk scan mux at its pin, gate copies and tap balance, trials t30 and t31 <r30_tree_mends.rst>`_
 - `r31: make signoff with the tx lanes split by bits and the lane stage <r31_release.rst>`_
+- `r32: make signoff with the macro clock stage <r32_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_
