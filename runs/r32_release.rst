@@ -85,7 +85,7 @@ Stages
      - 93,533 cells
    * - own checks, views and their checks, sign-off
      - 00:12
-     - SIGNOFF OPEN
+     - SIGNOFF OPEN; again at f068629 from 00:15 to 00:57, SIGNOFF OPEN
 
 The lane stage read -11.8 ps of setup and -0.5 ps of hold at SS before its first round, and kept round 2's database
 (-5.7 and +0.3 ps at SS, +1.8 ps of setup at TT and +4.4 ps at FF as read). Round 1 had read -4.8 ps of setup but
@@ -149,13 +149,14 @@ already at R, against the latest register at 408.9 ps. The own clock check's tab
 ``r32_release/clock_checks_func_*.txt``. tx_clk insertion reads 182.4 ps at SS, TX data-to-``tx_fclk`` skew at the
 pins 50.4 to 51.6 ps, and the SLVT share 31.0%.
 
-Sign-off (``r32_release/signoff_summary.txt``) ended in SIGNOFF OPEN: 27 checks pass, and slack is open on 1 of its
+Sign-off (``r32_release/signoff_first_summary.txt``) ended in SIGNOFF OPEN: 27 checks pass, and slack is open on 1 of its
 39 items, the tx lanes' setup at SS, at -5.7 ps on 134 of 351 endpoints (worst ``tx_clk`` to ``tx_lane3[7]``),
 under its pending row. Setup and hold inside the block pass at SS, TT and FF in both modes, and IR drop reads
 1.73% on VDD and 1.99% on VSS. It ran with the pending rows of f11b7b5, which gave r31's figures. Commit f068629
 gave the rows r32's figures, and ``make NUM_CORES=13 SIGNOFF_CORES=14 signoff`` at f068629, in the same clone and
-build folder, found every flow stage up to date and ran the own checks and sign-off again from 00:15 to 01:0x,
-with the same verdict and figures. Each ``make`` exits 2, because the own clock check fails on the open items.
+build folder, found every flow stage up to date and ran the own checks and sign-off again from 00:15 to 00:57,
+with the same verdict and figures (``r32_release/signoff_summary.txt``; the first is in
+``r32_release/signoff_first_summary.txt``). Each ``make`` exits 2, because the own clock check fails on the open items.
 
 The own checks in ``make signoff``: the reset rule, the scan flush and the four-state reset check pass, and
 ``make check-views`` passes at SS and FF with the layout check. The scan flush simulates the netlist that
