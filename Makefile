@@ -3,7 +3,7 @@ SIGNOFF_CORES ?= 8
 CONFIG        := signoff/mdm.toml
 SIGNOFF       = signoff run $(CONFIG) -D flow=$(FLOW_OUT) -j $(SIGNOFF_CORES)
 
-.PHONY: all bench function mutants coverage model proofs early ci signoff clean
+.PHONY: all bench function mutants coverage model proofs pin-names early ci signoff clean
 
 all: place
 
@@ -37,11 +37,19 @@ proofs:
 	cd build/proofs && sby -f release.sby > release.log 2>&1 || (tail -20 release.log; false)
 	grep -E 'DONE' build/proofs/release.log
 
+# the flow's lookup of pins by the names that another session wrote, on a small netlist with a macro bus pin and a
+# register named from a generate block, and with a name that is in no netlist
+pin-names:
+	rm -rf build/pin_names && mkdir -p build/pin_names
+	PIN_NAMES_OUT=build/pin_names $(OPENROAD) tests/cases/pin_names/check.tcl > build/pin_names/check.log 2>&1 || (tail -20 build/pin_names/check.log; false)
+	grep -E '^(found|stopped|FAIL)' build/pin_names/check.log
+	grep -q '^PIN NAMES PASSED' build/pin_names/check.log
+
 # constraints and taps on the placed and stitched database
 early: $(FLOW_OUT)/4_scan.odb
 	$(SIGNOFF) --early $(FLOW_OUT)/4_scan.odb --out build/signoff/early
 
-ci: function coverage proofs check-reset-rule place check-floorplan early
+ci: function coverage proofs pin-names check-reset-rule place check-floorplan early
 
 # every result from the committed files, the own checks on the routed layout and the whole sign-off run, whose
 # figures go to runs/signoff.csv.

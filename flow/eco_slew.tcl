@@ -77,18 +77,16 @@ foreach pin $endpoints {
 }
 # the shift-mode session's pins, whose paths are false in this mode. the first pass pads them
 set channel [open $out/6_3_eco_shift_hold.txt]
-set names [expr {$pass == 1 ? [split [string trim [read $channel]] \n] : {}}]
+set names [expr {$pass == 1 ? [lsearch -all -inline -not -exact [split [read $channel] \n] {}] : {}}]
+close $channel
+source flow/pin_names.tcl
+set held_names [lmap held_pin $hold_pins {get_full_name $held_pin}]
+set found [pins_by_name $names "$tag: shift-mode hold"]
 foreach name $names {
-  if {$name eq ""} continue
-  set pin [get_pins [string map {[ \\[ ] \\]} $name]]
-  if {[llength $pin] != 1} {
-    error "eco slew: shift-mode hold pin $name not found"
-  }
-  if {[get_full_name $pin] ni [lmap held_pin $hold_pins {get_full_name $held_pin}]} {
-    lappend hold_pins $pin
+  if {$name ni $held_names} {
+    lappend hold_pins [dict get $found $name]
   }
 }
-close $channel
 unset_path_exceptions -to [get_ports tx_lane*]
 puts "$tag before: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF in either mode"
 

@@ -149,7 +149,7 @@ $(FLOW_OUT)/6_2_eco.odb: $(FLOW_OUT)/stamps/eco
 
 # detailed route of the repaired database from its guides, then slew and hold in both modes on its extraction, with
 # a second route where that changed the netlist
-$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/macro_pin_keepout.tcl flow/setup_shift.tcl flow/eco_hold_shift.tcl flow/eco_slew.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
+$(FLOW_OUT)/stamps/eco_route: $(FLOW_OUT)/6_2_eco.odb flow/setup.tcl flow/eco_route.tcl flow/macro_pin_keepout.tcl flow/setup_shift.tcl flow/eco_hold_shift.tcl flow/eco_slew.tcl flow/pin_names.tcl flow/cut_resistance.tcl flow/report_stage.tcl $(STAGE_SDC) FORCE
 	$(content_stamp)
 
 $(FLOW_OUT)/6_eco.odb: $(FLOW_OUT)/stamps/eco_route

@@ -76,8 +76,9 @@ Verilog, KLayout, and Rumur (Debian package `rumur`) for the protocol models.
 
 | Command | What it does |
 |---|---|
-| `make ci` | the test command: the bench and its mutants through `signoff run --only lock,design,bench,mutants`, line and branch coverage, the proofs, the reset rule check, the flow through placement, the floorplan and scan rule check, and `signoff run --early` on the stitched database |
+| `make ci` | the test command: the bench and its mutants through `signoff run --only lock,design,bench,mutants`, line and branch coverage, the proofs, the pin lookup test, the reset rule check, the flow through placement, the floorplan and scan rule check, and `signoff run --early` on the stitched database |
 | `make proofs` | the SBY proof that the tx reset release reaches no lane before the second rising edge, on which the lane multicycles rest |
+| `make pin-names` | the flow's lookup of pins by the names that another session wrote (`flow/pin_names.tcl`), on a small netlist with a macro bus pin, a register named from a generate block and a name that is in no netlist |
 | `make bench` | the testbench on the RTL through sign-off |
 | `make place` | synthesis, floorplan, power grid and placement into `build/flow/` |
 | `make check-floorplan` | holds the placed design to the floorplan and scan rules |
