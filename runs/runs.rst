@@ -357,6 +357,16 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (router and sign-off routing check)
      - 56,990
+   * - r33
+     - 826054c
+     - make signoff from an empty build folder at ecd0a15, default thread counts, routed, sign-off
+     - not recorded
+     - not recorded
+     - not recorded
+     - not recorded
+     - 0
+     - 0 (sign-off routing check)
+     - 56,990
 
 Records
 -------
@@ -393,4 +403,5 @@ Records
 - `r30: the tx_clk scan mux at its pin, gate copies and tap balance, trials t30 and t31 <r30_tree_mends.rst>`_
 - `r31: make signoff with the tx lanes split by bits and the lane stage <r31_release.rst>`_
 - `r32: make signoff with the macro clock stage <r32_release.rst>`_
+- `r33: make signoff at the default thread counts with the pin lookup by name <r33_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_

@@ -18,6 +18,8 @@ with the outline derived from it in the specification (core 301.968 um by 188.73
 Three RTL changes followed the freeze, each with its run record: the TX output cell (ac62eb5) and the reset and
 write-back mends of review rows R38 and R39 (8c8fc33, 826054c). The outline stays frozen.
 
+The latest run is r33 (`runs/r33_release.rst`): `make signoff` with the default thread counts in a fresh clone with an empty build folder at commit ecd0a15, with no step run by hand. It ended in SIGNOFF FAIL, with 25 checks passing. The tx lanes' setup at SS stays open (-5.4 ps on 136 bits), and two misses were new in r33: signal slew of 320.2 ps on one pin at SS, and clock-pin slew of 60.5 ps on 3 pins at TT. Both are in `signoff/pending`, and their causes were not looked into. The own clock check reads 70.5 ps of core_clk skew with the macro clock pins at SS (passes), 382.9 ps of core_clk insertion and 188.1 ps of rx_clk insertion at SS (both fail). The table, the picture and the integration notes were not brought to r33.
+
 The figures below come from run r32 (`runs/r32_release.rst`). `make NUM_CORES=13 SIGNOFF_CORES=14 signoff` ran
 in a fresh clone with an empty build folder at commit 7d0114d, which built the RTL of commit 826054c. It stopped at
 the new macro clock stage, which refused a leaf buffer that drives registers beside its macro. Commit f11b7b5 keeps
@@ -26,8 +28,7 @@ up to the lane stage up to date and ran the macro clock stage and everything aft
 Its sign-off step ended in SIGNOFF OPEN, with 27 checks passing and slack open on the tx lanes' setup at SS alone.
 Commit f068629 gave the pending rows r32's figures, and `make signoff` at that commit, in the same build folder,
 found every flow stage up to date and ran the own checks and sign-off again, with the same verdict. Sign-off's
-figures are in `runs/signoff.csv`, and every failing item is in `signoff/pending`. Later commits change only
-documents and run records.
+figures in `runs/signoff.csv` and the rows of `signoff/pending` are now r33's.
 
 The global route repair (`flow/grt_recover.tcl`) acted in r32. The route after the tree stage's repair read
 -22.5 ps of setup, and the route after one more repair read +11.0 ps, which met its gate. The second slew pass ran
