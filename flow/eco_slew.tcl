@@ -60,6 +60,113 @@ foreach pin [slow_pins $threshold] {
 }
 puts "$tag before: [llength $before] pins over $limit ps, [dict size $nets] nets with a pin over $threshold ps"
 
+# the resizer judges a net that it has not changed on placement estimates, which can read far below the route: r33's
+# u_datapath/_2827_ read 103 ps estimated and 330 ps routed at its far pins, and both passes left it unchanged. such a
+# driver's synthesis buffer sat beside its near loads, and its wire ran 80 um back to the far ones, beside the buffer
+# that fed it. a net that still reads over the threshold on its routed parasitics after the repair gets a copy of its
+# driver, fed from the same inputs, at the centre of its far loads, which then leave the net
+proc loads_and_output {driver} {
+  set outputs [lsearch -all -inline -not [lmap iterm [$driver getITerms] {expr {[$iterm isOutputSignal] ? $iterm : ""}}] {}]
+  if {[llength $outputs] != 1 || [[lindex $outputs 0] getNet] eq "NULL"} {
+    return {}
+  }
+  set output [lindex $outputs 0]
+  return [list $output [lsearch -all -inline -not [[$output getNet] getITerms] $output]]
+}
+
+proc copy_for_far_loads {driver tag} {
+  set block [ord::get_db_block]
+  lassign [loads_and_output $driver] output loads
+  set net [$output getNet]
+  lassign [$driver getLocation] x y
+  set distances [lmap iterm $loads {
+    lassign [[$iterm getInst] getLocation] load_x load_y
+    expr {abs($load_x - $x) + abs($load_y - $y)}
+  }]
+  # far: beyond half the farthest load and beyond 10 um
+  set reach [expr {max([tcl::mathfunc::max {*}$distances] / 2, 10 * [$block getDbUnitsPerMicron])}]
+  set far {}
+  foreach iterm $loads distance $distances {
+    if {$distance > $reach} {
+      lappend far $iterm
+    }
+  }
+  if {[llength $far] == 0 || [llength $far] == [llength $loads]} {
+    puts "$tag: [$net getName] not split: [llength $far] of [llength $loads] loads are far from its driver"
+    return 0
+  }
+  set index [incr ::far_copies]
+  set copy [odb::dbInst_create $block [$driver getMaster] [$driver getName]_far_$index]
+  lassign [centre $far] far_x far_y
+  $copy setLocation [expr {int($far_x)}] [expr {int($far_y)}]
+  $copy setPlacementStatus PLACED
+  foreach iterm [$driver getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      [$copy findITerm [[$iterm getMTerm] getName]] connect [$iterm getNet]
+    }
+  }
+  set copy_net [odb::dbNet_create $block [$net getName]_far_$index]
+  $copy_net setSigType [$net getSigType]
+  [$copy findITerm [[$output getMTerm] getName]] connect $copy_net
+  foreach iterm $far {
+    $iterm disconnect
+    $iterm connect $copy_net
+  }
+  puts "$tag: [$net getName] split: [llength $far] of [llength $loads] loads to [$copy getName]"
+  return 1
+}
+
+proc centre {pins} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $pins {
+    lassign [[$iterm getInst] getLocation] inst_x inst_y
+    set x [expr {$x + $inst_x}]
+    set y [expr {$y + $inst_y}]
+  }
+  return [list [expr {$x / [llength $pins]}] [expr {$y / [llength $pins]}]]
+}
+
+proc max_load_slew {net} {
+  set slew 0.0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set slew [expr {max($slew, [get_property [sta::find_pin "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"] slew_max])}]
+  }
+  return $slew
+}
+
+# register clock pins over the clock threshold at SS, whose leaf driver is copied in the same way. sign-off limits
+# clock pin slew to 60 ps at TT. on r33's final layout, the five pins at 72.6 to 73.2 ps at SS read 59.7 to 60.5 ps
+# at TT, and the next pin, at 63.5 ps at SS, read 48.5 ps. the tap and trunk drivers of the lanes and the core tree
+# are balanced by hand and left alone
+set clock_threshold 62.0
+set fixed_drivers {^((rx|tx)_(trunk|lane|fclk)|\w+_clock_driver$|core_tree_0$|core_tree_[1-3]_)}
+proc clock_pins_over {threshold} {
+  set pins {}
+  foreach pin [all_registers -clock_pins] {
+    if {[get_property $pin slew_max] > $threshold} {
+      lappend pins $pin
+    }
+  }
+  return $pins
+}
+set clock_pins [clock_pins_over $clock_threshold]
+set clock_drivers {}
+foreach pin $clock_pins {
+  set net [sta::sta_to_db_net [get_nets -of_objects $pin]]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isOutputSignal]} continue
+    set driver [$iterm getInst]
+    if {![regexp {^(BUF|ICG)} [[$driver getMaster] getName]] || [regexp $fixed_drivers [$driver getName]] || [$driver isDoNotTouch]} {
+      puts "$tag: clock driver [$driver getName] of [get_full_name $pin] left alone"
+    } elseif {$driver ni $clock_drivers} {
+      lappend clock_drivers $driver
+    }
+  }
+}
+puts "$tag before: [llength $clock_pins] register clock pins over $clock_threshold ps at SS, on [llength $clock_drivers] leaf nets"
+
 # functional hold at FF on the same extraction. the ECO repairs hold before two detailed routes, and the swap stage
 # can only swap flavors, which makes no RVT hold cell slower (r26: six rx lane 6 inputs at -4.5 ps). an endpoint
 # within the margin gets a delay cell of its own where setup allows, as the ECO does for the endpoints that its
@@ -90,7 +197,7 @@ foreach name $names {
 unset_path_exceptions -to [get_ports tx_lane*]
 puts "$tag before: [llength $hold_pins] endpoints under $hold_margin ps of hold at FF in either mode"
 
-if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
+if {[dict size $nets] == 0 && [llength $hold_pins] == 0 && [llength $clock_drivers] == 0} {
   file copy -force $out/$input.odb $out/$output.odb
   file copy -force $out/$input.spef $out/$output.spef
 } else {
@@ -120,6 +227,7 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
     $inst setDoNotTouch 1
     lappend kept $inst
   }
+  set net_names [lmap net [dict keys $nets] {$net getName}]
   set cells_before [llength [$block getInsts]]
   set masters_before {}
   foreach inst [$block getInsts] {
@@ -135,6 +243,29 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
   foreach inst $kept {
     $inst setDoNotTouch 0
   }
+  # the nets that the repair left over the threshold, on their routed parasitics, and the clock leaf nets
+  set split 0
+  foreach name $net_names {
+    set net [$block findNet $name]
+    if {$net eq "NULL" || [max_load_slew $net] <= $threshold} continue
+    set driver ""
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "" || [$driver isDoNotTouch] || [[$driver getMaster] isBlock] || [[$driver getMaster] isSequential] \
+          || [string match ICG* [[$driver getMaster] getName]] || [llength [loads_and_output $driver]] == 0} {
+      puts "$tag: $name reads [format %.1f [max_load_slew $net]] ps after the repair, and its driver cannot be copied"
+      continue
+    }
+    puts "$tag: $name reads [format %.1f [max_load_slew $net]] ps after the repair"
+    incr split [copy_for_far_loads $driver $tag]
+  }
+  foreach driver $clock_drivers {
+    incr split [copy_for_far_loads $driver $tag]
+  }
+  puts "$tag: $split nets split by a copy of their driver"
   unset_dont_use [get_lib_cells {*/HB*_ASAP7_75t_L */HB*_ASAP7_75t_R}]
   set padded 0
   foreach pin $hold_pins {
@@ -206,6 +337,7 @@ if {[dict size $nets] == 0 && [llength $hold_pins] == 0} {
   read_parasitics $out/$output.spef
 }
 
-puts "$tag after: [llength [slow_pins $limit]] pins over $limit ps, [llength [slow_pins $threshold]] over $threshold ps"
+puts "$tag after: [llength [slow_pins $limit]] pins over $limit ps, [llength [slow_pins $threshold]] over $threshold ps,\
+  [llength [clock_pins_over $clock_threshold]] register clock pins over $clock_threshold ps at SS"
 set stage eco
 source flow/report_stage.tcl
