@@ -360,3 +360,15 @@ the protocol models and the testbench, R22 to R37 are faults found while closing
        paths keep 10 ps of slack and its clock pin 45 ps of slew. Every wire is kept. A leaf buffer that also
        drives registers is left as it is.
      - r32, own clock check
+   * - R42
+     - The slew passes judge on the routed extraction, but the resizer judges a net that it has not changed on
+       placement estimates. In r33, ``u_datapath/_2827_`` read 330 ps routed and 103 ps estimated at its far pins,
+       both passes left it unchanged, and one pin failed sign-off's slew limit at 320.2 ps. Its driver sat beside
+       seven near loads, and its wire ran 80 um back to three far ones. The ECO splits clock leaf nets by buffer
+       copies only, so a clock gate's leaf net with five flops 27 um from the gate read 60.5 ps at TT against
+       sign-off's 60 ps.
+     - medium
+     - Each slew pass copies the driver of a data net that still reads over 290 ps after the repair, and the
+       driver of a register clock leaf net with a pin over 62 ps at SS, to the centre of the net's far loads, fed
+       from the same inputs. The far loads are those beyond half the farthest load's distance and beyond 10 um.
+     - r34, sign-off electrical and clocks
