@@ -367,6 +367,17 @@ not judged there. Macro timing rests on the kit's typical-only views, so every s
      - 0
      - 0 (sign-off routing check)
      - 56,990
+   * - r34
+     - 826054c
+     - make signoff at 71fd6f4 in a copy of r33's build folder, from the ECO route on, routed, sign-off; make
+       signoff again at 64e7329
+     - 94,327 final
+     - +7.1 (sign-off, SS)
+     - 0
+     - -0.3 (SS, tx lane hold against tx_fclk)
+     - 0
+     - 0 (router and sign-off routing check)
+     - 56,990
 
 Records
 -------
@@ -404,4 +415,5 @@ Records
 - `r31: make signoff with the tx lanes split by bits and the lane stage <r31_release.rst>`_
 - `r32: make signoff with the macro clock stage <r32_release.rst>`_
 - `r33: make signoff at the default thread counts with the pin lookup by name <r33_release.rst>`_
+- `r34: slew passes that split a net by a copy of its driver <r34_release.rst>`_
 - `mutants and their survivors <mutants.rst>`_
